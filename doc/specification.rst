@@ -151,7 +151,7 @@ The units are listed in the following table.
      - March C- engine for the level's macros
    * - ``sch_matcher``
      - top
-     - request matrix, 16 grant and 16 accept arbiters, pointers
+     - backpressure sampling, request matrix, 16 grant and 16 accept arbiters, pointers
    * - ``sch_credit_meter``
      - top
      - token buckets for EF and AF1 to AF4 of each output
@@ -163,7 +163,7 @@ The units are listed in the following table.
      - cycle in slot, slot number, frame position
    * - ``sch_xbar_port``
      - top
-     - crossbar index registers, backpressure sampling
+     - crossbar index registers
    * - ``sch_reg_port``, ``sch_csr``
      - top
      - request/acknowledge port on ``reg_clk``, crossing, registers
@@ -1008,14 +1008,21 @@ table.
 ========================================  ==================================
 Ports                                     Edge
 ========================================  ==================================
-``ing_`` channels 0 to 7                  west, lower part
-``ing_`` channels 8 to 15                 west, upper part
-``ing_slot``                              west
+``ing_`` channels 0 to 7                  west, level with ``u_group_lo``'s pins
+``ing_`` channels 8 to 15                 west, level with ``u_group_hi``'s pins
+``ing_slot``                              west, in the band
+``scan_`` chains 4 to 7, test controls    west, in the band
+``scan_`` chains 0 to 3                   south, east of ``u_group_lo``
 ``xbar_``                                 south, east of the groups
 ``reg_``, ``reg_clk``, ``reg_rst_n``      notch south edge
-``scan_``, ``test_mode``                  south
 ``core_clk``, ``core_rst_n``              south, near the elbow
 ========================================  ==================================
+
+Each ingress port stands level with the group pin that it feeds, two M4
+tracks from its neighbor. ``u_group_lo`` is mirrored, so channel order on the
+west edge runs downward there. The groups' scan pins lie at the west end of
+their band edges, and the scan ports of their chains face them across the
+band.
 
 14.4 Routing layers and power grid
 ----------------------------------

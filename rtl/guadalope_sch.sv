@@ -293,7 +293,6 @@ module guadalope_sch
   // ----------------------------------------------------------------------------
 
   logic        hi_enable;
-  logic [15:0] output_stop;
   logic [15:0] xbar_match_valid;
   logic [63:0] xbar_match_input;
 
@@ -307,7 +306,7 @@ module guadalope_sch
     .avail2           ({hi_avail2, lo_avail2}),
     .avail3           ({hi_avail3, lo_avail3}),
     .hi_enable        (hi_enable),
-    .output_stop      (output_stop),
+    .xbar_bp          (xbar_bp),
     .match_valid      (match_valid),
     .match_output     (match_output),
     .xbar_match_valid (xbar_match_valid),
@@ -318,13 +317,10 @@ module guadalope_sch
     .core_clk    (core_clk),
     .rst_n       (core_rst),
     .slot_first  (slot_first),
-    .slot_last   (slot_last),
     .match_valid (xbar_match_valid),
     .match_input (xbar_match_input),
-    .xbar_bp     (xbar_bp),
     .xbar_valid  (xbar_valid),
-    .xbar_input  (xbar_input),
-    .output_stop (output_stop)
+    .xbar_input  (xbar_input)
   );
 
   // ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ module sch_matcher
   input  logic [PORTS*PORTS-1:0] avail2,
   input  logic [PORTS*PORTS-1:0] avail3,
   input  logic                   hi_enable,
-  input  logic [PORTS-1:0]       output_stop,
+  input  logic [PORTS-1:0]       xbar_bp,
   output logic [PORTS-1:0]       match_valid,
   output logic [4*PORTS-1:0]     match_output,
   output logic [PORTS-1:0]       xbar_match_valid,
@@ -25,17 +25,20 @@ module sch_matcher
   // Arbitration functions
   // ----------------------------------------------------------------------------
 
-  // Round-robin pick from start, as two masked lowest-bit searches over a
-  // log-depth prefix OR, so the loop holds no rotator and no index.
+  function automatic logic [PORTS-1:0] from_start(input logic [3:0] start);
+    for (int b = 0; b < PORTS; b++) begin
+      from_start[b] = (4'(b) >= start);
+    end
+  endfunction
+
+  // Round-robin pick from the first position in upper, as two masked
+  // lowest-bit searches over a log-depth prefix OR, so the loop holds no
+  // rotator and no index.
   function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request,
-                                                   input logic [3:0]       start);
-    logic [PORTS-1:0] upper;
+                                                   input logic [PORTS-1:0] upper);
     logic [PORTS-1:0] masked;
     logic [PORTS-1:0] masked_seen;
     logic [PORTS-1:0] request_seen;
-    for (int b = 0; b < PORTS; b++) begin
-      upper[b] = (4'(b) >= start);
-    end
     masked       = request & upper;
     masked_seen  = masked;
     request_seen = request;
@@ -99,7 +102,6 @@ module sch_matcher
 
   logic [PORTS-1:0] request   [PORTS];
   logic [PORTS-1:0] more      [PORTS];
-  logic [PORTS-1:0] column_free;
 
   // Request and more-than-one matrices, row i = input
   always_comb begin
@@ -116,6 +118,8 @@ module sch_matcher
   // ----------------------------------------------------------------------------
 
   logic [PORTS-1:0] row_free;
+  logic [PORTS-1:0] column_free;
+  logic [PORTS-1:0] output_stop;   // read by the invariants only
   logic [PORTS-1:0] busy_in;
   logic [PORTS-1:0] busy_out;
   logic [3:0]       work_in_output [PORTS];
@@ -123,7 +127,7 @@ module sch_matcher
   logic [3:0]       grant_pointer  [PORTS];
   logic [3:0]       accept_pointer [PORTS];
 
-  logic [3:0]       grant_start    [PORTS];
+  logic [PORTS-1:0] grant_upper    [PORTS];
   logic [PORTS-1:0] grant_request  [PORTS];
   logic [PORTS-1:0] grant          [PORTS];
   logic [PORTS-1:0] offered        [PORTS];
@@ -132,24 +136,35 @@ module sch_matcher
   logic [PORTS-1:0] joined_in;
   logic [PORTS-1:0] joined_out;
 
-  // Masks
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       busy_in[i] = ~row_free[i] & ((i < GROUP_PORTS) | hi_enable_slot);
     end
+  end
+
+  // Grant search start
+  // The first iteration starts at the grant pointer and the others at the
+  // slot number plus the output. Both are known a cycle ahead, so the start
+  // is held as a mask register and the adder stays out of the loop.
+  always_ff @(posedge core_clk) begin
     for (int j = 0; j < PORTS; j++) begin
-      column_free[j] = ~busy_out[j] & ~output_stop[j];
+      if (!rst_n) begin
+        grant_upper[j] <= from_start(4'(j));
+      end else if (slot_last) begin
+        grant_upper[j] <= from_start(grant_pointer[j]);
+      end else begin
+        grant_upper[j] <= from_start(slot_low + 4'(j));
+      end
     end
   end
 
   // Grant arbiters, one per output
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
-      grant_start[j] = slot_first ? grant_pointer[j] : slot_low + 4'(j);
       for (int i = 0; i < PORTS; i++) begin
         grant_request[j][i] = request[i][j] & row_free[i] & column_free[j];
       end
-      grant[j] = round_robin(grant_request[j], grant_start[j]);
+      grant[j] = round_robin(grant_request[j], grant_upper[j]);
     end
   end
 
@@ -159,7 +174,7 @@ module sch_matcher
       for (int j = 0; j < PORTS; j++) begin
         offered[i][j] = grant[j][i];
       end
-      accept[i]    = round_robin(offered[i], accept_pointer[i]);
+      accept[i]    = round_robin(offered[i], from_start(accept_pointer[i]));
       joined_in[i] = |offered[i];
     end
     for (int j = 0; j < PORTS; j++) begin
@@ -171,18 +186,24 @@ module sch_matcher
   end
 
   // Working match, cleared as the final match is loaded
-  // Inputs are held as free rows with the hi_enable mask already applied, which
-  // takes a gate off the start of the loop.
+  // Inputs are held as free rows with the hi_enable mask already applied, and
+  // outputs as free columns with the sampled backpressure applied, which takes
+  // a gate off each end of the loop.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      row_free <= PORTS'((1 << GROUP_PORTS) - 1);
-      busy_out <= '0;
+      row_free    <= PORTS'((1 << GROUP_PORTS) - 1);
+      busy_out    <= '0;
+      column_free <= '1;
+      output_stop <= '0;
     end else if (slot_last) begin
-      row_free <= enabled_next;
-      busy_out <= '0;
+      row_free    <= enabled_next;
+      busy_out    <= '0;
+      column_free <= ~xbar_bp;
+      output_stop <= xbar_bp;
     end else begin
-      row_free <= row_free & ~joined_in;
-      busy_out <= busy_out | joined_out;
+      row_free    <= row_free & ~joined_in;
+      busy_out    <= busy_out | joined_out;
+      column_free <= column_free & ~joined_out;
     end
   end
 
@@ -286,6 +307,10 @@ module sch_matcher
                 || (last_out_valid[last_in_output[p]] && last_out_input[last_in_output[p]] == 4'(p)));
         assert (!last_out_valid[p]
                 || (last_in_valid[last_out_input[p]] && last_in_output[last_out_input[p]] == 4'(p)));
+      end
+      assert (column_free == (~busy_out & ~output_stop));
+      for (int j = 0; j < PORTS; j++) begin
+        assert (grant_upper[j] == from_start(slot_first ? grant_pointer[j] : slot_low + 4'(j)));
       end
       assert ((avail2 & ~avail1) == '0);
       assert ((avail3 & ~avail2) == '0);

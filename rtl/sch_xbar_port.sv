@@ -1,5 +1,5 @@
 // ==============================================================================
-// sch_xbar_port.sv : crossbar index registers and backpressure sampling
+// sch_xbar_port.sv : crossbar index registers
 // ==============================================================================
 
 module sch_xbar_port
@@ -8,13 +8,10 @@ module sch_xbar_port
   input  logic                 core_clk,
   input  logic                 rst_n,
   input  logic                 slot_first,
-  input  logic                 slot_last,
   input  logic [PORTS-1:0]     match_valid,
   input  logic [4*PORTS-1:0]   match_input,
-  input  logic [PORTS-1:0]     xbar_bp,
   output logic [PORTS-1:0]     xbar_valid,
-  output logic [4*PORTS-1:0]   xbar_input,
-  output logic [PORTS-1:0]     output_stop
+  output logic [4*PORTS-1:0]   xbar_input
 );
 
   // Indices of the last match, held for the slot
@@ -25,15 +22,6 @@ module sch_xbar_port
     end else if (slot_first) begin
       xbar_valid <= match_valid;
       xbar_input <= match_input;
-    end
-  end
-
-  // Backpressure for the next slot's requests
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      output_stop <= '0;
-    end else if (slot_last) begin
-      output_stop <= xbar_bp;
     end
   end
 

@@ -110,36 +110,13 @@ proc place_notch_row {pins layer x y dx size} {
   }
 }
 
-proc bit_index {name} {
-  if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
-  return 0
-}
+# Ingress ports level with the group pins that they feed
+source [file join [file dirname [info script]] ingress_pins.tcl]
 
-# Ingress bits by channel, from each bus's width over the sixteen channels
-set ingress_width [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(ing_\w+?)(\[\d+\])?$} $name -> bus]} { dict incr ingress_width $bus }
-}
 set shared_slot {}
-for {set channel 0} {$channel < 16} {incr channel} { set ingress($channel) {} }
-set port_names {}
-foreach bterm [$block getBTerms] { lappend port_names [$bterm getName] }
-foreach name [lsort -dictionary $port_names] {
-  if {![regexp {^(ing_\w+?)(\[\d+\])?$} $name -> bus]} { continue }
-  if {$bus eq "ing_slot"} { lappend shared_slot $name; continue }
-  set per_channel [expr {[dict get $ingress_width $bus] / 16}]
-  lappend ingress([expr {[bit_index $name] / $per_channel}]) $name
+foreach bterm [$block getBTerms] {
+  if {[string match {ing_slot*} [$bterm getName]]} { lappend shared_slot [$bterm getName] }
 }
-
-# Channels 0 to 7 face u_group_lo and 8 to 15 face u_group_hi, on M4 every third track
-set lower {}
-set upper {}
-for {set channel 0} {$channel < 8} {incr channel} { lappend lower {*}$ingress($channel) }
-for {set channel 8} {$channel < 16} {incr channel} { lappend upper {*}$ingress($channel) }
-set ingress_step 0.144
-place_row $lower M4 0 [expr {$core_bottom + 4.0}] 0 $ingress_step {0.096 0.024}
-place_row $upper M4 0 [expr {$band_top + 4.0}] 0 $ingress_step {0.096 0.024}
 place_row [lsort -dictionary $shared_slot] M4 0 [expr {$band_bottom + 4.0}] 0 0.96 {0.096 0.024}
 
 # Crossbar pins east of the groups, each output's valid, index and backpressure together
@@ -154,12 +131,24 @@ place_row $crossbar M5 [expr {$notch_left + 4.0}] 0 0.48 0 {0.024 0.096}
 # Clock and reset just west of the elbow
 place_row {core_clk core_rst_n} M5 [expr {$notch_left - 0.96}] 0 -0.96 0 {0.024 0.096}
 
-# Scan and test pins under u_group_lo
-set scan {test_mode scan_en}
+# Scan pins by chain owner. The groups' scan and test pins sit at the west
+# end of their band edges, so chains 4 to 7 and the test controls enter the
+# band from the west. Chains 0 to 3 leave from the south edge between
+# u_group_lo and the clock pins, close to the top's logic.
+set group_scan {test_mode scan_en}
+set top_scan {}
 foreach bus {scan_in scan_out} {
-  for {set bit 0} {$bit < 8} {incr bit} { lappend scan "$bus\[$bit\]" }
+  for {set bit 0} {$bit < 4} {incr bit} { lappend top_scan "$bus\[$bit\]" }
+  for {set bit 4} {$bit < 8} {incr bit} { lappend group_scan "$bus\[$bit\]" }
 }
-place_row $scan M5 [expr {$group_left + 10.0}] 0 0.96 0 {0.024 0.096}
+place_row $group_scan M4 0 [expr {$band_top - 4.0}] 0 -0.96 {0.096 0.024}
+
+set top_scan_left  [expr {$group_left + $group_width + 4.0}]
+set top_scan_right [expr {$top_scan_left + 0.96 * ([llength $top_scan] - 1)}]
+if {$top_scan_right > $notch_left - 4.0} {
+  utl::error FLW 903 "scan pins reach x = $top_scan_right um, into the clock pins at [expr {$notch_left - 1.92}] um"
+}
+place_row $top_scan M5 $top_scan_left 0 0.96 0 {0.024 0.096}
 
 # Register port on the notch's south edge, facing the telemetry block
 set register {}

@@ -2,13 +2,11 @@
 # ingress_pins.tcl : ingress ports level with the group pins
 # ==============================================================================
 
-# u_group_lo is mirrored, so its channel pins run in the opposite order to the
-# floorplan's port rows, and every wire of channels 0 to 7 climbed the 4 um
-# west strip, which global routing could not clear (run 09). Each ingress port
-# is moved level with the group pin that it feeds, on a free M4 track, and its
-# port buffer follows it.
-
-source [file join [file dirname [info script]] setup.tcl]
+# u_group_lo is mirrored, so its channel pins run in the opposite order to
+# channel order, and with ports in channel order every wire of channels 0 to 7
+# climbed the 4 um west strip, which global routing could not clear (run 09).
+# Each ingress port is set level with the group pin that it feeds, on a free
+# M4 track, and a port buffer already placed follows it.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -48,6 +46,7 @@ foreach bterm [$block getBTerms] {
 # Ports stand two tracks apart, as the group's own pins do.
 set taken [dict create]
 set moved 0
+set buffers 0
 foreach target [lsort -integer -index 0 $targets] {
   lassign $target y bterm
   set track [expr {round(($y - $track_origin) / double($track_step))}]
@@ -63,10 +62,13 @@ foreach target [lsort -integer -index 0 $targets] {
     if {![string match BUF* [[$inst getMaster] getName]]} { continue }
     lassign [$inst getLocation] inst_x inst_y
     $inst setLocation $inst_x $track_y
+    incr buffers
   }
   incr moved
 }
-utl::info FLW 9081 "ingress pins: $moved ports level with their group pins"
+utl::info FLW 9081 "ingress pins: $moved ports level with their group pins, $buffers buffers moved"
 
-detailed_placement
-check_placement -verbose
+if {$buffers > 0} {
+  detailed_placement
+  check_placement -verbose
+}

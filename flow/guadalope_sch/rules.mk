@@ -50,7 +50,7 @@ floorplan-top: synth-top
 # change from the clock tree on.
 TOP_PLACE_IN = $(wildcard rtl/*.sv) constraints/guadalope_sch.func.sdc flow/guadalope_sch/config.mk \
   $(addprefix flow/guadalope_sch/,$(addsuffix .tcl,setup outline floorplan pdn pdn_switched scan_swap \
-  matcher_region matcher_release post_global_place scan_chains connect)) \
+  matcher_region matcher_release post_global_place scan_chains connect ingress_pins)) \
   flow/lib/scan.tcl flow/lib/scan_domains.tcl
 
 # The abstract counts by its content, wherever the views lie.
@@ -83,7 +83,7 @@ TOP_ORFS_LATE = $(MAKE) -C $(FLOW_HOME) \
 
 TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_VIEW_FILES) constraints/guadalope_sch.func.sdc \
   $(addprefix flow/guadalope_sch/,config.mk clock.tcl setup.tcl) flow/lib/clock_leaves.tcl
-TOP_GRT_IN   = $(TOP_STAMPS)/cts $(addprefix flow/guadalope_sch/,route_connect.tcl ingress_pins.tcl)
+TOP_GRT_IN   = $(TOP_STAMPS)/cts flow/guadalope_sch/route_connect.tcl
 TOP_ROUTE_IN = $(TOP_STAMPS)/global_route
 TOP_FINAL_IN = $(TOP_STAMPS)/route flow/guadalope_sch/final_report.tcl $(TOP_VIEWS)/sch_input_group.gds
 
