@@ -1232,8 +1232,10 @@ sign-off bench check on the RTL.
        acknowledgment and an enqueue on one head word
      - passes
    * - longwait
-     - a head waiting over 1,024 slots behind a backlog, and a head ageing in
-       place over 1,024 slots for the scrub
+     - a head waiting over 1,024 slots behind a backlog, a head ageing in
+       place over 1,024 slots for the scrub, and an old head beside a younger
+       BE head on every pair of inputs 0 to 7, each chosen at a wait of
+       exactly 1,031 slots
      - passes
    * - core_reset
      - core reset alone in mid-traffic with a register access open, transfers
@@ -1253,7 +1255,9 @@ sign-off bench check on the RTL.
      - passes
    * - bist
      - memory test of all 13 macros from the register port, status bits,
-       ``RATE`` written again afterwards
+       ``RATE`` written again afterwards. The readies fall in the cycle after
+       the core edge on which the ``BIST_CTRL`` write lands, which a ``CTRL``
+       clamp write at the same clock phase locates
      - passes
 
 Every run starts with both resets falling at time 0 and ``test_mode`` held at

@@ -31,6 +31,8 @@ module guadalope_sch_tb;
   // Clocks
   // ----------------------------------------------------------------------------
 
+  localparam real REG_PERIOD_NS = 10.0;
+
   real  period_ns = 1.176;
   logic core_clk  = 1'b0;
   logic reg_clk   = 1'b0;
@@ -40,7 +42,16 @@ module guadalope_sch_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  always #5.0 reg_clk = ~reg_clk;
+  always #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+
+  // Number and time of the last rising edge of core_clk
+  longint  edge_count = 0;
+  realtime edge_time  = 0.0;
+
+  always @(posedge core_clk) begin
+    edge_count++;
+    edge_time = $realtime;
+  end
 
   // ----------------------------------------------------------------------------
   // Design
@@ -161,6 +172,9 @@ module guadalope_sch_tb;
   // Per-run monitors
   int        served            [PORTS][PORTS];
   int        served_classes    [PORTS][$];
+  bit        pair_watch        = 1'b0;
+  int        pair_classes      [PORTS * PORTS][$];
+  int        pair_waits        [PORTS * PORTS][$];
   int        run_length        = 0;
   int        longest_run       = 0;
   int        odd_slot_service  = 0;
@@ -181,6 +195,14 @@ module guadalope_sch_tb;
   bit        high_quiet        = 1'b0;
   int        watchdog_slots    = 4000;
   int        reg_hold_cycles   = 0;
+
+  // Landing edge of register writes
+  longint    request_edge      = 0;
+  real       request_phase     = 0.0;
+  bit        landing_watch     = 1'b0;
+  bit [7:0]  landing_expect;
+  longint    landing_edge      = -1;
+  longint    bist_landing      = -1;
 
   // ----------------------------------------------------------------------------
   // Run control and reporting
@@ -441,6 +463,10 @@ module guadalope_sch_tb;
                      ing_enq_ready, ing_ack_ready));
     if (bist_watch)
       watch_memory_test();
+    if (landing_watch && ing_enq_ready[15:8] === landing_expect && ing_ack_ready[15:8] === landing_expect) begin
+      landing_watch = 1'b0;
+      landing_edge  = edge_count;
+    end
 
     bp_last = xbar_bp;
   endfunction
@@ -544,7 +570,11 @@ module guadalope_sch_tb;
           fail($sformatf("dequeue of input %0d output %0d class %0d for an empty queue", i, j, c));
         end else begin
           ack_plan_t plan;
-          void'(cells[cell_index(i, j, c)].pop_front());
+          int        arrival = cells[cell_index(i, j, c)].pop_front();
+          if (pair_watch) begin
+            pair_classes[i * PORTS + j].push_back(c);
+            pair_waits[i * PORTS + j].push_back(abs_slot - arrival);
+          end
           plan.output_port = j;
           plan.class_id    = c;
           plan.due         = cycle_count + ack_latency_min[i]
@@ -634,7 +664,9 @@ module guadalope_sch_tb;
 
   // Both groups' engines start together and run 640 operations. Every idle
   // channel falls in the same cycle, stays low through the test and rises in
-  // the same cycle.
+  // the same cycle. The start leaves the CSR at the write's landing edge, as
+  // CTRL does, and each group registers it, so the engines run and the
+  // readies are 0 from the cycle after the landing cycle.
   function automatic void watch_memory_test();
     bit all_high = ing_enq_ready === '1 && ing_ack_ready === '1;
     bit all_low  = ing_enq_ready === '0 && ing_ack_ready === '0;
@@ -644,6 +676,9 @@ module guadalope_sch_tb;
       if (!all_low)
         fail($sformatf("readies did not fall together at the memory test start (enq %h ack %h)",
                        ing_enq_ready, ing_ack_ready));
+      if (bist_landing >= 0 && edge_count != request_edge + bist_landing + 1)
+        fail($sformatf("readies fell %0d cycles after the BIST_CTRL request, expected %0d",
+                       edge_count - request_edge, bist_landing + 1));
     end else if (bist_dropped && !all_low) begin
       bist_watch = 1'b0;
       if (!all_high)
@@ -713,6 +748,8 @@ module guadalope_sch_tb;
     reg_wdata        = data;
     reg_req          = 1'b1;
     reg_request_slot = abs_slot;
+    request_edge     = edge_count;
+    request_phase    = core_phase(0.0);
     do begin
       @(negedge reg_clk);
       guard++;
@@ -740,6 +777,55 @@ module guadalope_sch_tb;
     end while (reg_ack !== 1'b0 && guard < 400);
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack stuck high after address %h", address));
+  endtask
+
+  // Phase against core_clk of the current time plus an offset, in cycles
+  // since a rising edge
+  function automatic real core_phase(real offset_ns);
+    real cycles = ($realtime + offset_ns - edge_time) / period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  function automatic real phase_gap(real a, real b);
+    real difference = (a - b) - $floor(a - b);
+    return (difference < 0.5) ? difference : 1.0 - difference;
+  endfunction
+
+  // A request lands on the core clock a fixed number of core edges after it
+  // rises, for a given phase of the two clocks. The next request waits for a
+  // falling reg_clk edge at which both the request and the rising reg_clk edge
+  // that captures it stay clear of core_clk edges, or for one at the phase of
+  // an earlier request.
+  task automatic wait_request_phase(input bit match, input real target);
+    int guard = 0;
+    bit found;
+    do begin
+      real request;
+      real capture;
+      @(negedge reg_clk);
+      request = core_phase(REG_PERIOD_NS);
+      capture = core_phase(REG_PERIOD_NS * 1.5);
+      found   = match ? phase_gap(request, target) <= 0.05
+                      : phase_gap(request, 0.0) >= 0.2 && phase_gap(capture, 0.0) >= 0.2;
+      guard++;
+    end while (!found && guard < 1000);
+    if (!found)
+      fail("no reg_clk edge at a usable phase against core_clk");
+  endtask
+
+  // Cycles from a CTRL request to the first cycle in which idle channels 8 to
+  // 15 show its clamp
+  task automatic clamp_landing(input int value, output longint cycles);
+    landing_expect = value[1] ? 8'h00 : 8'hFF;
+    landing_edge   = -1;
+    if (ing_enq_ready[15:8] === landing_expect)
+      fail($sformatf("channels 8 to 15 already show the clamp of CTRL %h", value));
+    landing_watch = 1'b1;
+    reg_write_checked(ADDR_CTRL, value);
+    landing_watch = 1'b0;
+    cycles = landing_edge - request_edge;
+    if (landing_edge <= request_edge)
+      fail($sformatf("CTRL write %h: channels 8 to 15 did not show the clamp before reg_ack", value));
   endtask
 
   // Writes update the model when the acknowledgment arrives
@@ -1366,6 +1452,66 @@ module guadalope_sch_tb;
         if (served_classes[i] != expected[i])
           fail($sformatf("input %0d fresh heads served as %p, expected %p", i, served_classes[i], expected[i]));
     end
+
+    aged_in_place_every_pair();
+  endtask
+
+  // Every pair of inputs 0 to 7 holds an old head of class (i + j) mod 5 and
+  // a BE head 512 slots younger, both ageing in place behind backpressure.
+  // Each output is then opened alone for 16 slots, in which its grant pointer
+  // serves the eight inputs in turn, two slots each. Arrivals are planned from
+  // the pointer, so that every old head is chosen at a wait of 1,031 slots,
+  // 7 modulo 1,024. Only the aged flag set by the scrub then makes it the
+  // older head, and the BE head goes first if the flag is missing.
+  localparam int OPEN_SLOTS   = 16;
+  localparam int PLANNED_WAIT = 1024 + 7;
+
+  task automatic aged_in_place_every_pair();
+    int first_open;
+    int arrival [GROUP_PORTS][PORTS];
+    bp_force   = '1;
+    first_open = abs_slot + PLANNED_WAIT + 10;
+    for (int j = 0; j < PORTS; j++) begin
+      int rank = 0;
+      for (int step = 0; step < PORTS; step++) begin
+        int i = (model.grant_ptr[j] + step) % PORTS;
+        if (i < GROUP_PORTS) begin
+          arrival[i][j] = first_open + OPEN_SLOTS * j + 2 * rank + 1 - PLANNED_WAIT;
+          rank++;
+        end
+      end
+    end
+    for (int i = 0; i < GROUP_PORTS; i++) begin
+      for (int j = 0; j < PORTS; j++)
+        push_notice(i, j, (i + j) % CREDIT_CLASSES, arrival[i][j]);
+      for (int j = 0; j < PORTS; j++)
+        push_notice(i, j, CLASSES - 1, arrival[i][j] + 512);
+    end
+
+    for (int n = 0; n < PORTS * PORTS; n++) begin
+      pair_classes[n].delete();
+      pair_waits[n].delete();
+    end
+    pair_watch = 1'b1;
+    for (int j = 0; j < PORTS; j++) begin
+      while (abs_slot < first_open + OPEN_SLOTS * j - 1)
+        @(posedge core_clk);
+      bp_force = ~(PORTS'(1) << j);
+    end
+    while (abs_slot < first_open + OPEN_SLOTS * PORTS - 1)
+      @(posedge core_clk);
+    bp_force = '0;
+    drain('1, 100);
+    pair_watch = 1'b0;
+
+    for (int i = 0; i < GROUP_PORTS; i++)
+      for (int j = 0; j < PORTS; j++) begin
+        int n = i * PORTS + j;
+        if (pair_classes[n].size() != 2 || pair_classes[n][0] != (i + j) % CREDIT_CLASSES
+            || pair_waits[n][0] != PLANNED_WAIT)
+          fail($sformatf("pair (%0d, %0d) served classes %p at waits %p, expected class %0d first at %0d",
+                         i, j, pair_classes[n], pair_waits[n], (i + j) % CREDIT_CLASSES, PLANNED_WAIT));
+      end
   endtask
 
   task automatic run_core_reset();
@@ -1620,12 +1766,26 @@ module guadalope_sch_tb;
     int          polls = 0;
     bit          done  = 1'b0;
     bit          busy_seen = 1'b0;
+    longint      landing;
+    longint      landing_again;
+    real         phase;
 
     power_up_high();
     reg_read_expect(ADDR_BIST_STATUS, 0);
 
+    // Landing edge at one request phase, from the clamp, and the start at that phase
+    wait_request_phase(1'b0, 0.0);
+    clamp_landing(CTRL_ENABLE | CTRL_CLAMP, landing);
+    phase = request_phase;
+    wait_request_phase(1'b1, phase);
+    clamp_landing(CTRL_ENABLE, landing_again);
+    if (landing_again != landing)
+      fail($sformatf("CTRL writes at one request phase landed %0d and %0d cycles after it", landing, landing_again));
+    wait_request_phase(1'b1, phase);
+
     bist_watch   = 1'b1;
     bist_dropped = 1'b0;
+    bist_landing = landing;
     reg_write_checked(ADDR_BIST_CTRL, 1);
     while (!done && polls < 100) begin
       reg_access(1'b0, ADDR_BIST_STATUS, 32'h0, status, error);
@@ -1637,6 +1797,7 @@ module guadalope_sch_tb;
       if (status[0] === 1'b0 && status[1] === 1'b1)
         done = 1'b1;
     end
+    bist_landing = -1;
     if (!busy_seen)
       fail("BIST_STATUS never showed busy");
     if (!bist_dropped || bist_watch)
