@@ -85,6 +85,7 @@ TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_VIEW_FILES) const
   $(addprefix flow/guadalope_sch/,config.mk clock.tcl setup.tcl) flow/lib/clock_leaves.tcl
 TOP_GRT_IN   = $(TOP_STAMPS)/cts flow/guadalope_sch/route_connect.tcl
 TOP_ROUTE_IN = $(TOP_STAMPS)/global_route
+TOP_ECO_IN   = $(TOP_STAMPS)/route flow/guadalope_sch/eco_timing.tcl
 TOP_FINAL_IN = $(TOP_STAMPS)/route flow/guadalope_sch/final_report.tcl $(TOP_VIEWS)/sch_input_group.gds
 
 # Timing of a stage after the tree, one corner to a session
@@ -97,7 +98,8 @@ top_timing = REPORT_ODB=$(TOP_RESULTS)/$(1) REPORT_SDC=constraints/guadalope_sch
 TOP_SS_LIBS = $(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_VIEWS)/sch_input_group.ss.lib
 TOP_FF_LIBS = $(FF_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_VIEWS)/sch_input_group.ff.lib
 
-.PHONY: cts-top global-route-top route-top final-top do-cts-top do-global-route-top do-route-top do-final-top
+.PHONY: cts-top global-route-top route-top eco-top final-top do-cts-top do-global-route-top do-route-top \
+  do-eco-top do-final-top
 
 cts-top: place-top
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_CTS_IN),$(TOP_DONT_USE),$(TOP_RESULTS)/4_cts.odb,do-cts-top)
@@ -123,8 +125,21 @@ route-top: global-route-top
 	  $(TOP_WORK)/grt_slow.log $(TOP_WORK)/grt_fast.log $(TOP_ROUTE_SETUP_FLOOR) $(TOP_ROUTE_HOLD_FLOOR)
 	$(call stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_IN),,$(TOP_RESULTS)/5_2_route.odb,do-route-top)
 
+# The router's own database is kept, so that the ECO below always starts
+# from it.
 do-route-top:
 	$(TOP_ORFS_LATE) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
+
+# Timing repair on the routed database. Its first trial rerouted with 517,424
+# violations at 30% of the router's first pass (run 11), so it writes a
+# database of its own and the final stage does not take it yet.
+eco-top: route-top
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_ECO_IN),,$(TOP_RESULTS)/5_2_route_eco.odb,do-eco-top)
+
+do-eco-top: kit-libs
+	$(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/guadalope_sch/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  ECO_IN=5_2_route_drt.odb ECO_OUT=$(TOP_RESULTS)/5_2_route_eco.odb
 
 final-top: route-top
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_FINAL_IN),,$(TOP_RESULTS)/6_final.gds,do-final-top)
