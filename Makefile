@@ -204,10 +204,9 @@ do-route-group:
 	$(GROUP_ORFS_LATE) do-5_2_route
 	cp $(GROUP_RESULTS)/5_2_route.odb $(GROUP_RESULTS)/5_2_route_drt.odb
 
-# ECO on the routed database: far macro clock pins get their own buffer. Its
-# first trial left 1,369 spacing violations on M1 and M2 after the router's
-# first pass (run 10), so it writes a database of its own and the final stage
-# does not take it yet.
+# ECO on the routed database: far macro clock pins get their own buffer. It
+# routes clean, but the buffer costs setup and hold (run 12), so it writes a
+# database of its own and the final stage does not take it yet.
 .PHONY: eco-group do-eco-group
 eco-group: route-group
 	$(call stage,$(GROUP_STAMPS)/eco,$(GROUP_ECO_IN),,$(GROUP_RESULTS)/5_2_route_eco.odb,do-eco-group)

@@ -21,6 +21,10 @@ set master [[ord::get_db] findMaster $buffer_master]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+# The router's own database has no fillers, but a later one would leave the
+# new buffer no site.
+remove_fillers
+
 # ------------------------------------------------------------------------------
 # Far macro clock pins by leaf
 # ------------------------------------------------------------------------------
@@ -102,6 +106,82 @@ foreach net $touched {
 
 global_connect
 global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ------------------------------------------------------------------------------
+
+# Every net that keeps its wires is recorded, so that the router can be seen
+# to have left its metal alone.
+set decoder [odb::dbWireDecoder]
+proc wire_geometry {wire} {
+  set items {}
+  $::decoder begin $wire
+  while {[set op [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op <= $::odb::dbWireDecoder_VWIRE} {
+      lappend items [[$::decoder getLayer] getName]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend items [$::decoder getPoint]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      lappend items [[$::decoder getVia] getName]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend items [[$::decoder getTechVia] getName]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lappend items patch
+    }
+  }
+  return $items
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  dict set held $net [wire_geometry $wire]
+}
+
+# The clock roots' double-spacing rule is taken off the kept nets while the
+# touched nets are routed, and put back afterwards. The router reads kept
+# wiring back without the taper marks that it set where the rule meets the
+# pins, and would flag some 1,400 spacing violations on M1 and M2 in its own
+# clean wiring. New wires may pass a clock root at single spacing.
+set held_rules {}
+foreach net [dict keys $held] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 9092 "eco: [dict size $held] nets keep their wires,\
+  [expr {[llength $held_rules] / 2}] of them without their rule while routing"
+
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC)
+
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The router writes the rule's nets out again without their per-segment rule
+# marks. The rule has the default widths, so only the metal is compared.
+set moved {}
+dict for {net geometry} $held {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_geometry $wire] ne $geometry} {
+    lappend moved [$net getName]
+  }
+}
+if {[llength $moved] > 0} {
+  utl::error FLW 9093 "eco: the router changed [llength $moved] kept nets: [lrange $moved 0 9]"
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 9094 "eco: $violations routing violations left, see $::env(ECO_DRC)"
+}
 
 write_db $::env(ECO_OUT)
