@@ -125,6 +125,37 @@ VSS    = [
 ]
 
 # ------------------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_held", "u_csr.access_done"]
+reason = "request and done levels of the register port's four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.*", "u_reg_port.u_request_sync.*"]
+reason = "the core reset is asserted asynchronously and released through two-stage synchronisers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_group_hi.grp_rst_n", "u_group_lo.grp_rst_n"]
+reason = "each group releases its reset through its own two-stage synchroniser, which the group's crossings check judges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "the command is held while the request level is high and copied on the rise of its synchronised copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.access_rdata", "u_csr.access_error"]
+reason = "the read result is held while the done level is high and copied once its synchronised copy is seen"
+
+# ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------
 
