@@ -73,3 +73,22 @@ set_input_delay  {*}$register_outside -max 4000 $register_inputs
 set_input_delay  {*}$register_outside -min 0    $register_inputs
 set_output_delay {*}$register_outside -max 4000 $register_outputs
 set_output_delay {*}$register_outside -min 0    $register_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ------------------------------------------------------------------------------
+
+# The tester holds core_rst_n steady through the shift, and test mode takes it
+# past the synchronisers to every reset pin. Its hold and removal checks are
+# dropped, and its spread is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Every chain stays on one clock, so no shift path runs between core_clk and
+# reg_clk. The paths between them are the register port's crossings, which end
+# at its synchronisers or at words held until a synchronised level arrives, as
+# in functional mode. Each direction keeps a bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

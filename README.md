@@ -10,56 +10,60 @@ in ASAP7 at 850 MHz with 13 SRAM macros. Inputs 8 to 15 sit in their own
 hardened block (`u_group_hi`) on a switched rail, so that an eight-port part
 can be sold from the same die.
 
-<img src="runs/guadalope_sch_place.png" alt="Placed top level" width="460">
+<img src="runs/guadalope_sch_route.png" alt="Routed top level" width="460">
 
-The picture shows the placed top level of run 09: the two copies of
-`sch_input_group` (light blue, `u_group_lo` mirrored below `u_group_hi`), the
-40 um matcher band between them, the matcher (red), the credit meters
-(orange), the rate table (dark blue), the northeast notch left to the
-configuration and telemetry block, and the bump pads (VDD red, VDD_SW
-magenta, VSS black). `runs/sch_input_group_route.png` shows the routed group.
+The picture shows the routed top level of run 11 on M3 to M5: the two copies
+of `sch_input_group` (`u_group_hi` above, `u_group_lo` mirrored below), the
+40 um matcher band between them, the matcher and credit meters in the east
+column, the rate table in its southeast corner and the empty northeast notch
+left to the configuration and telemetry block. `runs/guadalope_sch_place.png`
+shows the placed top of run 09 with its bump pads, and
+`runs/sch_input_group_route.png` the routed group.
 
 ## Status
 
-The design is **not signed off**. The group `sch_input_group` is routed to
-GDS and has had its whole sign-off run (run 10, verdict SIGNOFF OPEN): 24
-checks pass, among them timing in both modes at every corner, DRC, LVS,
-equivalence, crossings and gate simulation, and clock slew, the drop and the
-mutants stand open in `signoff/pending`. The top
-`guadalope_sch` has its scan chains, clock tree and a converged global route
-(run 09), and is not yet detailed-routed, so the top's sign-off run, flat
-timing and the final-netlist simulations have not run on a routed top. The
-RTL is frozen at commit `5785223`; later RTL changes need a reason from a
-report, a review or a failing test. `signoff/pending` lists every miss that a
-sign-off run has measured.
+The design is **not signed off**. Both levels are routed to GDS and both
+have had a whole sign-off run in the modes `func` and `shift`. The group
+`sch_input_group` (run 10) gave SIGNOFF OPEN with 24 checks passing, among
+them timing at every corner, DRC, LVS, equivalence and gate simulation, and
+clock slew, the drop and the mutants open. The top `guadalope_sch` (run 11)
+gave SIGNOFF FAIL with 22 checks passing, among them the bench, gate
+simulation, equivalence, clocks, constraints and DRC. Its misses are a
+matcher path 9.95 ps short at SS, the unbuffered `test_mode` net, one
+VDD/VDD_SW short on M6 at the high group's edge, n-wells without a tap
+inside the merged group layout and the drop, each with its row in
+`signoff/pending`. The crossings, the shift-mode bounds and the group's
+report that the top reads were mended after the run. The RTL was frozen at
+commit `5785223`, and the one later change (commit `8d9df6e`, the matcher's
+start and free-column registers) answers run 09's report lines.
 
 ## Targets and results
 
 The following table compares the targets of the specification with what has
 been measured. Runs are numbered as in `runs/README.rst`. Timing is at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5% derates and the SDC's
-uncertainty. Figures of the top rest on the group's views of its global
-route, so they are estimates.
+uncertainty. Figures of the top come from its routed database (run 11), timed
+on the routed group's views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off); top -4.7 ps after the tree, -57.6 ps after repair at global routing (open) | 10, 09 |
-| Hold at FF | 8 ps uncertainty | group +1.7 ps (sign-off); top +6.0 ps after the tree | 10, 09 |
-| Register clock | 10 ns, asynchronous | constrained; no failing `reg_clk` path after the tree | 09 |
-| Scan shift | 100 MHz | group +1,647.8 ps setup in `shift` (sign-off) | 10 |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off); top -9.95 ps on 9 matcher endpoints (sign-off, open); flat -68.9 ps (open) | 10, 11 |
+| Hold at FF | 8 ps uncertainty | group +1.7 ps (sign-off); top +2.0 ps (final database); flat -39.0 ps at the high group's reset input (open) | 10, 11 |
+| Register clock | 10 ns, asynchronous | constrained, crossings listed (sign-off passes them after the run) | 11 |
+| Scan shift | 100 MHz | group +1,647.8 ps setup in `shift` (sign-off); top setup met, hold between the clocks bounded in the shift SDC after the run | 10, 11 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5 | 248.4 x 206.8 um (1.20:1), notch 82.8 x 82.7 um | 09 |
-| Utilization | 50% | 55.9% in the group (sign-off); below 50% over the L (open) | 10, 09 |
-| Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6 (routed); top M2 to M7, grid to M9 from 16 bump sites | 07, 09 |
-| SLVT share | at most 35% of cells | 0.0% in both levels at placement | 05 |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | group 0.60% VDD, 0.62% VSS (sign-off, open); top estimate 1.53% VDD, 1.35% VDD_SW, 1.98% VSS | 10, 09 |
-| DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes | 10 |
-| Size | about 48,000 placed cells | 33,798 placed in the group (sign-off), about 30,000 in the top | 10, 09 |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5 | 248.4 x 206.8 um (1.20:1), notch 82.8 x 82.7 um | 11 |
+| Utilization | 50% | 55.9% in each group; 38.4% over the L (open) | 11 |
+| Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from 16 bump sites | 07, 11 |
+| SLVT share | at most 35% of cells | 0.3% over both levels (routed) | 11 |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | group 0.60% VDD, 0.62% VSS; top 2.007% VDD, 2.025% VDD_SW, 2.889% VSS (sign-off, open) | 10, 11 |
+| DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and untapped wells (open) | 10, 11 |
+| Size | about 48,000 placed cells | 33,798 placed in the group, 28,801 in the top, 96,397 in all | 10, 11 |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 80% and 80% (open) | CI, 10 |
-| Gate simulation | every run on both netlists | group 24 of 24 | 10 |
-| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed group's netlist with the top's netlist after the tree | 09 |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 83% and 85% (open) | CI, 11 |
+| Gate simulation | every run on both netlists | group 24 of 24, top 24 of 24 | 10, 11 |
+| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of both levels | 11 |
 
 ## Building
 
@@ -86,7 +90,7 @@ given in the following table.
 |---|---|
 | `make place-group`, `views-group` | the group placed, and its LEF and Liberty views in `build/views` |
 | `make route-group`, `final-group`, `views-final-group` | the group routed (behind a gate on overflow and timing), its GDS and hand-off views in `build/views_final` |
-| `make eco-group` | the group's clock ECO on the routed database, into a database of its own |
+| `make eco-group`, `eco-top` | the clock ECO of the group and the timing ECO of the top on their routed databases, each into a database of its own |
 | `make place-top`, `cts-top`, `global-route-top`, `route-top`, `final-top` | the top on the group's views (`TOP_VIEWS=DIR`) |
 | `make flat-timing` | both levels timed flat, every corner and mode |
 | `make check-targets` | utilization over the L and per region, SLVT share, routing layers |
@@ -115,24 +119,30 @@ to a cache folder.
 
 ## Open items
 
-- The top is not detailed-routed. After global routing its repair left the
-  matcher's iteration loop at -57.6 ps (TNS -3,345.5 ps), and the route gate
-  stops at -25 ps; the loop that the architecture fixes at one iteration per
-  clock is the top's critical path. The top's sign-off run, flat timing, the target checks and
-  the simulations of the routed top's netlist are still to run.
-- Group clock slew at TT (150.2 ps against 60 ps on one leaf). The ECO stage
-  `eco-group` places the buffer, but its routing left 1,369 spacing
-  violations after the first pass (run 10), so the final stage does not take
-  its database yet.
-- Group drop 0.60% and 0.62% against 0.4%. The sign-off analysis counts each
-  register file at the 4.7 mW of its Liberty view; a denser grid in the group
-  is the fix.
-- Group mutants 24 of 30 against 26; the survivors change nothing that the
-  top's cycle schedule lets an output show.
-- The ingress port rows of the floorplan follow channel order, and the route
-  stage moves them level with the mirrored group's pins. Group pins on the
-  block's east edge, facing the matcher, would take most wires out of the
-  band.
+- Top setup at SS misses by 9.95 ps on nine matcher endpoints after
+  extraction. The ECO stage `eco-top` repairs it before routing, but its
+  reroute of the first trial failed (517,424 violations in the router's
+  first pass, run 11), so the final stage takes the router's database.
+- `test_mode` reaches every clock gate's test enable without a buffer (698
+  pins over the slew limit). The flow holds it by case analysis, so the next
+  placement must buffer its net.
+- A top VDD strap on M6 enters `u_group_hi`'s outline by 0.8 um and shorts to
+  VDD_SW. The top's grid must keep its straps out of the block.
+- LVS finds 564 n-wells without a tap, all at x = 76.92 um inside both groups,
+  whose own LVS run finds none.
+- Drop at the top: 2.007% VDD, 2.025% VDD_SW and 2.889% VSS against 2%.
+  In the group, 0.60% and 0.62% against 0.4%, where a denser grid is the fix.
+- Flat timing over both levels reads -68.9 ps from the slot timer into the
+  groups' head register files and -39.0 to -62.4 ps of hold into the high
+  group's reset synchronizer, and 654 drivers without parasitics. The group's
+  own exception on its reset input is not in the top's SDC.
+- Group clock slew at TT (150.2 ps against 60 ps on one leaf). The clock ECO
+  now routes clean (run 12) but costs 3.2 ps of setup and 4.8 ps of hold, so
+  the final stage does not take it.
+- Group mutants 25 of 30 against 26; the five survivors change no port of
+  the top under its cycle schedule.
+- The top's sign-off run with `--record` has not been made, so
+  `runs/signoff.csv` holds the group's row only.
 - Utilization over the L is below the 50% target, because the band and the
   1.2:1 box are set by the group block.
 - The design is about 97,000 placed cells against the mission's 48,000.
