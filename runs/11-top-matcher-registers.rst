@@ -150,10 +150,23 @@ levels       the group's report predates the top's RTL change       group run ag
 record       no row for the top in runs/signoff.csv                 needs a run with --record
 ===========  =====================================================  =================================
 
+With the crossings listed, the shift SDC mended and the group's sign-off run
+repeated on the current sources (SIGNOFF OPEN, 25 passed; open: mutants at
+25 of 30, ir, clocks), the run was made again with ``--record``, which wrote
+the top's figures to ``runs/signoff.csv`` (fourteen cores, 24 minutes)::
+
+   SIGNOFF OPEN guadalope_sch (not signed off): 23 passed; open: routing, ir,
+   lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Crossings now pass, slack fails only on the functional setup at SS
+(-9.95 ps), hold reads +0.8 ps, and levels stands open with the group's own
+open items.
+
 The short comes from a top VDD strap on M6 that starts 0.8 um inside
 ``u_group_hi``'s outline, where the block's own M6 is on VDD_SW. The wells
-without a tap all lie at x = 76.92 um inside both groups, whose own LVS run
-finds every well tapped. test_mode is held by case analysis in the flow, as
+without a tap are all reported at x = 76.92 um, the centre line of each group
+block, inside both groups, whose own LVS run finds every well tapped. test_mode is held by case analysis in the flow, as
 in functional mode, so no repair buffered its net.
 
 7 Own checks

@@ -24,14 +24,14 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 08     guadalope_sch       global route     -3.1       -5.5        +3.8     stopped   \-     \-
 09     guadalope_sch       global route     -57.6      -3,345.5    +6.0     0         \-     \-
 10     sch_input_group     sign-off         +3.1       0.0         +1.7     0         0      6,227
-11     guadalope_sch       GDS, sign-off    -10.0      -29.3       +2.0     0         0      4,136 (top)
+11     guadalope_sch       sign-off         -10.0      -29.3       +0.8     0         0      4,136 (top)
 12     sch_input_group     clock ECO        -3.2       -9.0        -4.8     0         0      \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
 Run 11 times the routed top on the routed group's views: setup and hold are
-those of the final database, extracted, and its area is the top's placed cell
-area that the target check reads. Run 12 is an ECO trial on a copy of the
+those of its sign-off run, and its area is the top's placed cell area that
+the target check reads. Run 12 is an ECO trial on a copy of the
 routed group, timed by an extraction of its own.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
