@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000                      # twice the top's own estimate of 16,000 cells
+cells = 52000                      # twice the top's own estimate of 26,000 cells
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -79,8 +79,12 @@ top_layer = "M7"                   # M8 and M9 carry power only
 [limits]
 ir_drop_pct = 2.0
 
+# The figure below is added to the power that the kit's Liberty view gives the
+# macro in the workload. That view charges 1.345 pJ on each edge of the rate
+# table's free-running clock, about 2.3 mW at 850 MHz, and the specification
+# counts the rate table at 1.5 mW.
 [power.macro_mw]
-fakeram7_128x64 = 1.5              # rate table at full load
+fakeram7_128x64 = -0.8
 
 # ------------------------------------------------------------------------------
 # Goals
@@ -90,3 +94,10 @@ fakeram7_128x64 = 1.5              # rate table at full load
 [[goal]]
 figure = "bench_cells_per_slot"
 min    = 16.0
+
+# Outline for 50% utilization over the L at RTL freeze: 16,590 um2 of cells
+# and macros (both groups' contents and the top's) need a 33,180 um2 L core.
+# The L is 13/15 of its bounding box, and the core is 98% of the die.
+[[goal]]
+figure = "die_area_um2"
+max    = 39000.0

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000                      # twice the group's estimate of 16,000 cells
+cells = 62000                      # twice the group's estimate of 31,000 cells
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -33,5 +33,9 @@ top_layer = "M7"
 [limits]
 ir_drop_pct = 0.4
 
+# The figure below is added to the power that the kit's Liberty view gives each
+# macro in the workload. That view charges 1.345 pJ on each edge of both
+# free-running clocks, about 4.7 mW at 850 MHz with the data pins, and the
+# specification counts each two-port macro at 2 mW.
 [power.macro_mw]
-fakeregfile_64x64 = 2.0            # each head and count macro at full load
+fakeregfile_64x64 = -2.7
