@@ -8,7 +8,9 @@ Guadalope-SCH Design Review
 The plan of Guadalope-SCH was reviewed against the requirements before
 design work, and again later with worked cases. Every finding below was shown
 by a concrete case and has been fixed in the *Guadalope-SCH Specification*.
-Rows 1 to 10 come from the first review and rows 11 to 15 from the second.
+Rows 1 to 10 come from the first review, rows 11 to 15 from the second and
+rows 16 to 24 from the review of the floorplan for the 39,000 um2 outline
+(specification, section 14.8), which was made before its layout.
 The covering runs are the testbench runs and own checks of the specification,
 section 16, and the status column gives the state of each. A testbench run
 that passes compares every slot with the reference model, and the numbered
@@ -185,3 +187,78 @@ runs are those of the run table.
        domains before the bump map is fixed.
      - early IR estimate at floorplan, signoff ir at both levels
      - estimated at placement (run 09), as row 9; the top is not routed
+   * - 16
+     - The 216.0 x 179.82 um box has an L core of 32,820 um2, and the routed
+       contents of runs 10 and 11 (16,714 um2) use 50.9% of it, not 50%.
+     - medium
+     - None to the outline, which the locked 39,000 um2 bounds. The figures
+       of section 14.8 were corrected to 32,820 um2 and 50.9%.
+     - ``check-targets`` on run 13
+     - open
+   * - 17
+     - Dequeue outputs of inputs 8 to 15 leave ``u_group_hi`` through the
+       west strip, which the new region table gave port buffers alone, so an
+       unknown from the switched block would reach the ports.
+     - high
+     - The table was wrong, not the design: the clamps of channels 8 to 15
+       stand in the west strip on VDD, as before. Section 14.8 says so.
+     - ``sim-clamp`` on the final netlist
+     - passes on run 11; open for run 13
+   * - 18
+     - Die-wide M8 and M9 straps on the bump columns would join VDD_SW sites
+       over ``u_group_hi`` to VDD sites below it.
+     - high
+     - The straps over ``u_group_hi`` are moved to VDD_SW and cut 0.4 um
+       short of its outline, and the VDD straps end there too
+       (``pdn_switched.tcl``). Section 14.8 says so.
+     - signoff lvs and routing shorts
+     - passes on run 11 for M7 to M9; open for run 13
+   * - 19
+     - Band rows that touch the blocks lose their edge rails to the 0.4 um
+       cut-back, or meet ``u_group_hi``'s VDD_SW rail.
+     - medium
+     - Rows stop 1.08 um short of every block (``MACRO_ROWS_HALO``), so no
+       rail lies within the cut-back. Section 14.8 says so.
+     - signoff grid and lvs
+     - open for run 13
+   * - 20
+     - The band's 1,416 wires of derated capacity count M2, which the band's
+       cells and rails share, and leave out about 210 credit, slot and test
+       nets, so demand is about 93% of capacity. A 24.3 um band did not
+       route (run 08).
+     - medium
+     - The band is judged at global routing before detailed routing starts.
+       If it overflows, the matcher moves into the band's east end.
+     - global route of run 13
+     - open
+   * - 21
+     - The drop limit is not shared between the levels, whose drops add.
+     - medium
+     - None needed: section 15 gives the top grid 2.0% and the group 0.4%
+       of the 2.4% at full load, and each level's limits carry its share.
+     - signoff ir at both levels
+     - open (runs 10 and 11 miss)
+   * - 22
+     - The top's rows total 12,642 um2, so 4,136 um2 uses 32.7% of them, not
+       36%, and the east column alone is used to about 51 to 53%.
+     - low
+     - Section 14.8 gives 33% for the top's rows and about 50% for the
+       column.
+     - ``check-targets`` on run 13
+     - open
+   * - 23
+     - Block origins and pin steps off the M5, M6 and M7 track grids would
+       leave pins between tracks.
+     - low
+     - None needed: the block's width and height are multiples of 0.432 and
+       4.32 um, ``place_macro`` puts it on the M4 and M5 tracks, and the top's
+       edge pins are on M4 and M5 at whole multiples of their 0.048 um pitch.
+     - signoff routing (pin access) on run 13
+     - open
+   * - 24
+     - The east column was given as starting at x = 144.0 um, which leaves a
+       1.22 um sliver below the notch in no region.
+     - low
+     - The column starts at the blocks' east edge, x = 142.78 um.
+     - section 14.8
+     - fixed

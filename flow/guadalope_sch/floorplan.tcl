@@ -117,38 +117,48 @@ set shared_slot {}
 foreach bterm [$block getBTerms] {
   if {[string match {ing_slot*} [$bterm getName]]} { lappend shared_slot [$bterm getName] }
 }
-place_row [lsort -dictionary $shared_slot] M4 0 [expr {$band_bottom + 4.0}] 0 0.96 {0.096 0.024}
+place_row [lsort -dictionary $shared_slot] M4 0 [expr {$band_bottom + 4.0}] 0 0.48 {0.096 0.024}
 
-# Crossbar pins east of the groups, each output's valid, index and backpressure together
-set crossbar {}
-for {set output 0} {$output < 16} {incr output} {
-  lappend crossbar "xbar_valid\[$output\]"
-  for {set bit 0} {$bit < 4} {incr bit} { lappend crossbar "xbar_input\[[expr {4 * $output + $bit}]\]" }
-  lappend crossbar "xbar_bp\[$output\]"
-}
-place_row $crossbar M5 [expr {$notch_left + 4.0}] 0 0.48 0 {0.024 0.096}
-
-# Clock and reset just west of the elbow
-place_row {core_clk core_rst_n} M5 [expr {$notch_left - 0.96}] 0 -0.96 0 {0.024 0.096}
+# The east column's south edge, west to east: clock and reset at the elbow,
+# the top's scan chains 0 to 3, then the crossbar with each output's valid,
+# index and backpressure together. The row must end short of the rate table
+# in the southeast corner.
+set south_left [expr {[microns [[[$block findInst u_group_lo] getBBox] xMax]] + 0.96}]
+place_row {core_clk core_rst_n} M5 $south_left 0 0.96 0 {0.024 0.096}
 
 # Scan pins by chain owner. The groups' scan and test pins sit at the west
 # end of their band edges, so chains 4 to 7 and the test controls enter the
-# band from the west. Chains 0 to 3 leave from the south edge between
-# u_group_lo and the clock pins, close to the top's logic.
+# band from the west. Chains 0 to 3 leave from the south edge beside the
+# clock pins, close to the top's logic.
 set group_scan {test_mode scan_en}
 set top_scan {}
 foreach bus {scan_in scan_out} {
   for {set bit 0} {$bit < 4} {incr bit} { lappend top_scan "$bus\[$bit\]" }
   for {set bit 4} {$bit < 8} {incr bit} { lappend group_scan "$bus\[$bit\]" }
 }
-place_row $group_scan M4 0 [expr {$band_top - 4.0}] 0 -0.96 {0.096 0.024}
+place_row $group_scan M4 0 [expr {$band_top - 4.0}] 0 -0.48 {0.096 0.024}
 
-set top_scan_left  [expr {$group_left + $group_width + 4.0}]
-set top_scan_right [expr {$top_scan_left + 0.96 * ([llength $top_scan] - 1)}]
-if {$top_scan_right > $notch_left - 4.0} {
-  utl::error FLW 903 "scan pins reach x = $top_scan_right um, into the clock pins at [expr {$notch_left - 1.92}] um"
-}
+set top_scan_left [expr {$south_left + 1.92}]
 place_row $top_scan M5 $top_scan_left 0 0.96 0 {0.024 0.096}
+
+set crossbar {}
+for {set output 0} {$output < 16} {incr output} {
+  lappend crossbar "xbar_valid\[$output\]"
+  for {set bit 0} {$bit < 4} {incr bit} { lappend crossbar "xbar_input\[[expr {4 * $output + $bit}]\]" }
+  lappend crossbar "xbar_bp\[$output\]"
+}
+set crossbar_left  [expr {$top_scan_left + 0.96 * [llength $top_scan]}]
+set crossbar_right [expr {$crossbar_left + 0.432 * ([llength $crossbar] - 1)}]
+set ram_left $core_right
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set ram_left [expr {min($ram_left, [microns [[$inst getBBox] xMin]])}]
+  }
+}
+if {$crossbar_right > $ram_left - 1.0} {
+  utl::error FLW 903 "crossbar pins reach x = $crossbar_right um, under the rate table at $ram_left um"
+}
+place_row $crossbar M5 $crossbar_left 0 0.432 0 {0.024 0.096}
 
 # Register port on the notch's south edge, facing the telemetry block
 set register {}

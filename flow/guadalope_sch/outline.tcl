@@ -45,15 +45,19 @@ set contents  [expr {$cell_area + $hold_area + $macro_area}]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The height holds both groups and the band. The west leg holds the strip and
-# a group and is two thirds of the width, the notch takes the other third and
-# two fifths of the height. The width grows past that for a 1.2:1 box, and
-# again until the top's own rows are used to 50%.
+# The west leg holds the strip and a group and is two thirds of the width, so
+# the width is one and a half legs. The height makes the box 1.2:1, in whole
+# row pairs, and leaves the band between the groups what the two blocks do not
+# take. The notch takes a third of the width and two fifths of the height. The
+# width grows only if the top's own rows would be used past 50%.
 set margin 1.08
-set core_height [expr {2 * $group_height + $::band_height}]
-set die_height  [snap_up [expr {$core_height + 2 * $margin}] 0.54]
 set leg         [expr {$margin + $::west_strip_width + $group_width + $margin}]
-set die_width   [snap_up [expr {max(1.5 * $leg, 1.2 * $die_height)}] 0.432]
+set die_width   [snap_up [expr {1.5 * $leg}] 0.432]
+set die_height  [expr {floor($die_width / 1.2 / 0.54 + 1e-9) * 0.54}]
+set band_height [expr {$die_height - 2 * $margin - 2 * $group_height}]
+if {$band_height < $::band_height_min} {
+  utl::error FLW 913 [format "the band between the groups is %.2f um, below %.2f um" $band_height $::band_height_min]
+}
 
 while 1 {
   set notch_left   [snap_up [expr {$die_width * 2.0 / 3.0}] 0.216]

@@ -83,7 +83,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.62
+export PLACE_DENSITY        = 0.74
 export POST_GLOBAL_PLACE_TCL = $(GROUP_FLOW)/scan_chains.tcl
 
 # ------------------------------------------------------------------------------

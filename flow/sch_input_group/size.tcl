@@ -45,10 +45,16 @@ set hold_area [expr {$macros * $macro_inputs * 5 * [$hold_buffer getWidth] * [$h
 # ------------------------------------------------------------------------------
 
 # Utilization counts cells, scan growth, hold buffers and macros over the core.
-# The aspect lets two copies and a 24 um matcher band stack in the L's west
-# leg, which is two thirds of a 1.2:1 outline wide.
-set utilization 0.55
-set aspect      1.85
+# The width is the top's west leg less its strip and margins: two thirds of a
+# 216 um box (the 39,000 um2 outline at 1.2:1) leave 137.376 um. The height
+# follows from the utilization, in whole 4.32 um steps (rows in pairs and M4
+# tracks), so that the top can place the block mirrored with its pins on
+# track. Two blocks and the matcher band then fill the leg's 177.66 um, and
+# at 65% the band keeps the 30 um that the groups' 1,100 request and grant
+# wires need on their way east (run 08).
+set utilization 0.65
+set die_width   137.376
+set margin      1.08
 set core_area   [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $utilization}]
 
 # The macro row sets the least width: three mirrored pairs, each with its own
@@ -56,17 +62,12 @@ set core_area   [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $u
 lassign [macro_size $::group_macro] macro_width macro_height
 set ::group_channel_um 10.0
 set ::group_pair_gap_um 4.0
-set row_width [expr {3 * (2 * $macro_width + $::group_channel_um) + 2 * $::group_pair_gap_um}]
-
-# The die height is a whole number of 4.32 um steps (rows in pairs and M4
-# tracks) and the width of 0.432 um steps (sites and M5 tracks), so that the top
-# can place the group mirrored and keep its pins on track. The width then takes
-# up what rounding the height left.
-set margin 1.08
-set die_height [expr {round((sqrt($core_area / $aspect) + 2 * $margin) / 4.32) * 4.32}]
-set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {max($row_width, $core_area / $core_height)}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
+set row_width  [expr {3 * (2 * $macro_width + $::group_channel_um) + 2 * $::group_pair_gap_um}]
+set core_width [expr {$die_width - 2 * $margin}]
+if {$core_width < $row_width} {
+  utl::error FLW 9012 "the macro row needs $row_width um, the core is $core_width um wide"
+}
+set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / 4.32 - 1e-9) * 4.32}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
