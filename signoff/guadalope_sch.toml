@@ -2,7 +2,7 @@
 # guadalope_sch.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include  = "signoff/guadalope_sch.limits.toml"
+include  = ["signoff/guadalope_sch.limits.toml", "signoff/guadalope_sch.sources.toml"]
 design   = "designs/guadalope_sch.json"
 patience = 3
 
@@ -70,59 +70,9 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 [routing]
 top_supply_layer = "M9"
 
-# Feed points on the M9 straps of each rail under its own 16 um bump pads,
-# three along each strap, as flow/guadalope_sch/ir_early.tcl lists them from
-# the bump map of setup.tcl. They follow the outline, which follows the group
-# block, so they are listed again whenever the block changes size.
-[power.sources]
-VDD    = [
-  ["M9", 74.080, 34.740], ["M9", 74.080, 39.740], ["M9", 74.080, 44.740],
-  ["M9", 80.080, 34.740], ["M9", 80.080, 39.740], ["M9", 80.080, 44.740],
-  ["M9", 182.080, 34.740], ["M9", 182.080, 39.740], ["M9", 182.080, 44.740],
-  ["M9", 176.080, 34.740], ["M9", 176.080, 39.740], ["M9", 176.080, 44.740],
-  ["M9", 170.080, 34.740], ["M9", 170.080, 39.740], ["M9", 170.080, 44.740],
-  ["M9", 20.080, 84.740], ["M9", 20.080, 89.740], ["M9", 20.080, 94.740],
-  ["M9", 26.080, 84.740], ["M9", 26.080, 89.740], ["M9", 26.080, 94.740],
-  ["M9", 32.080, 84.740], ["M9", 32.080, 89.740], ["M9", 32.080, 94.740],
-  ["M9", 122.080, 84.740], ["M9", 122.080, 89.740], ["M9", 122.080, 94.740],
-  ["M9", 128.080, 84.740], ["M9", 128.080, 89.740], ["M9", 128.080, 94.740],
-  ["M9", 134.080, 84.740], ["M9", 134.080, 89.740], ["M9", 134.080, 94.740],
-  ["M9", 230.080, 84.740], ["M9", 230.080, 89.740], ["M9", 230.080, 94.740],
-  ["M9", 224.080, 84.740], ["M9", 224.080, 89.740], ["M9", 224.080, 94.740],
-]
-VDD_SW = [
-  ["M9", 74.080, 134.740], ["M9", 74.080, 139.740], ["M9", 74.080, 144.740],
-  ["M9", 80.080, 134.740], ["M9", 80.080, 139.740], ["M9", 80.080, 144.740],
-  ["M9", 20.080, 184.740], ["M9", 20.080, 189.740], ["M9", 20.080, 194.740],
-  ["M9", 26.080, 184.740], ["M9", 26.080, 189.740], ["M9", 26.080, 194.740],
-  ["M9", 32.080, 184.740], ["M9", 32.080, 189.740], ["M9", 32.080, 194.740],
-  ["M9", 122.080, 184.740], ["M9", 122.080, 189.740], ["M9", 122.080, 194.740],
-  ["M9", 128.080, 184.740], ["M9", 128.080, 189.740], ["M9", 128.080, 194.740],
-  ["M9", 134.080, 184.740], ["M9", 134.080, 189.740], ["M9", 134.080, 194.740],
-]
-VSS    = [
-  ["M9", 29.080, 34.740], ["M9", 29.080, 39.740], ["M9", 29.080, 44.740],
-  ["M9", 23.080, 34.740], ["M9", 23.080, 39.740], ["M9", 23.080, 44.740],
-  ["M9", 131.080, 34.740], ["M9", 131.080, 39.740], ["M9", 131.080, 44.740],
-  ["M9", 125.080, 34.740], ["M9", 125.080, 39.740], ["M9", 125.080, 44.740],
-  ["M9", 119.080, 34.740], ["M9", 119.080, 39.740], ["M9", 119.080, 44.740],
-  ["M9", 233.080, 34.740], ["M9", 233.080, 39.740], ["M9", 233.080, 44.740],
-  ["M9", 227.080, 34.740], ["M9", 227.080, 39.740], ["M9", 227.080, 44.740],
-  ["M9", 221.080, 34.740], ["M9", 221.080, 39.740], ["M9", 221.080, 44.740],
-  ["M9", 83.080, 84.740], ["M9", 83.080, 89.740], ["M9", 83.080, 94.740],
-  ["M9", 77.080, 84.740], ["M9", 77.080, 89.740], ["M9", 77.080, 94.740],
-  ["M9", 71.080, 84.740], ["M9", 71.080, 89.740], ["M9", 71.080, 94.740],
-  ["M9", 179.080, 84.740], ["M9", 179.080, 89.740], ["M9", 179.080, 94.740],
-  ["M9", 173.080, 84.740], ["M9", 173.080, 89.740], ["M9", 173.080, 94.740],
-  ["M9", 29.080, 134.740], ["M9", 29.080, 139.740], ["M9", 29.080, 144.740],
-  ["M9", 23.080, 134.740], ["M9", 23.080, 139.740], ["M9", 23.080, 144.740],
-  ["M9", 131.080, 134.740], ["M9", 131.080, 139.740], ["M9", 131.080, 144.740],
-  ["M9", 125.080, 134.740], ["M9", 125.080, 139.740], ["M9", 125.080, 144.740],
-  ["M9", 119.080, 134.740], ["M9", 119.080, 139.740], ["M9", 119.080, 144.740],
-  ["M9", 83.080, 184.740], ["M9", 83.080, 189.740], ["M9", 83.080, 194.740],
-  ["M9", 77.080, 184.740], ["M9", 77.080, 189.740], ["M9", 77.080, 194.740],
-  ["M9", 71.080, 184.740], ["M9", 71.080, 189.740], ["M9", 71.080, 194.740],
-]
+# Feed points on the M9 straps of each rail under its own 16 um bump pads
+# come from the floorplan's bump map in a generated file, which the floorplan
+# check compares with the placed design.
 
 # ------------------------------------------------------------------------------
 # Clock crossings

@@ -11,6 +11,104 @@ set hi       [$block findInst u_group_hi]
 [$hi findITerm VDD] connect $switched
 
 # ------------------------------------------------------------------------------
+# Block edges
+# ------------------------------------------------------------------------------
+
+# pdngen can run a strap of the top's M1 to M6 up to a block's M7 connection,
+# which put a VDD strap 0.8 um inside u_group_hi onto its VDD_SW metal (run
+# 11). Every such shape of the top is cut back to 0.4 um outside each group.
+set dbu   [$block getDbUnitsPerMicron]
+set gap   [expr {round(0.4 * $dbu)}]
+set cut   0
+foreach group {u_group_lo u_group_hi} {
+  set box [[$block findInst $group] getBBox]
+  set edge_x0 [expr {[$box xMin] - $gap}]
+  set edge_y0 [expr {[$box yMin] - $gap}]
+  set edge_x1 [expr {[$box xMax] + $gap}]
+  set edge_y1 [expr {[$box yMax] + $gap}]
+  foreach net [list $vdd [$block findNet VSS]] {
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          if {[[$via getTopLayer] getRoutingLevel] > 6} continue
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > 6} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if {$x1 <= $edge_x0 || $x0 >= $edge_x1 || $y1 <= $edge_y0 || $y0 >= $edge_y1} continue
+        if {![$shape isVia]} {
+          set layer [$shape getTechLayer]
+          set type  [$shape getWireShapeType]
+          if {$x0 < $edge_x0} { odb::dbSBox_create $wire $layer $x0 $y0 $edge_x0 $y1 $type }
+          if {$x1 > $edge_x1} { odb::dbSBox_create $wire $layer $edge_x1 $y0 $x1 $y1 $type }
+          if {$y0 < $edge_y0} { odb::dbSBox_create $wire $layer [expr {max($x0, $edge_x0)}] $y0 [expr {min($x1, $edge_x1)}] $edge_y0 $type }
+          if {$y1 > $edge_y1} { odb::dbSBox_create $wire $layer [expr {max($x0, $edge_x0)}] $edge_y1 [expr {min($x1, $edge_x1)}] $y1 $type }
+        }
+        odb::dbSBox_destroy $shape
+        incr cut
+      }
+    }
+  }
+}
+puts "pdn_switched: $cut shapes of the top's M1 to M6 cut back from the groups"
+
+# The top's M6 to M7 vias stay where their M6 foot lands on a block's own M6
+# pin. Any other foot within the gap is left from a strap cut above, connects
+# nothing and would meet the block's metal, so its via goes too.
+set feet 0
+foreach group {u_group_lo u_group_hi} {
+  set inst [$block findInst $group]
+  set box  [$inst getBBox]
+  set ring [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+    [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M6"} { lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
+    }
+  }
+  lassign $ring rx0 ry0 rx1 ry1
+  foreach net [list $vdd [$block findNet VSS]] {
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M6"} continue
+        lassign [$shape getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[[$part getTechLayer] getName] ne "M6"} continue
+          set x0 [expr {[$part xMin] + $x}]
+          set y0 [expr {[$part yMin] + $y}]
+          set x1 [expr {[$part xMax] + $x}]
+          set y1 [expr {[$part yMax] + $y}]
+          if {$x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} break
+          set on_pin 0
+          foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} { set on_pin 1 }
+          }
+          if {!$on_pin} {
+            odb::dbSBox_destroy $shape
+            incr feet
+          }
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn_switched: $feet M6 to M7 vias without a block pin removed from the groups' edges"
+
+
+# ------------------------------------------------------------------------------
 # Switched region
 # ------------------------------------------------------------------------------
 
@@ -18,8 +116,6 @@ set hi       [$block findInst u_group_hi]
 # a 0.4 um gap on each side of it, and only the M7 to M9 straps and their vias
 # change net, because the top's M1 to M6 never enter the block.
 set region [$hi getBBox]
-set dbu    [$block getDbUnitsPerMicron]
-set gap    [expr {round(0.4 * $dbu)}]
 set left   [$region xMin]
 set bottom [$region yMin]
 set right  [$region xMax]
