@@ -75,3 +75,68 @@ proc clock_hang_pins {iterms leaves} {
       [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
 }
+
+# Macro clock pins get buffers of their own, one for each cluster of pins
+# within cluster_um of each other. Each buffer copies the master of the
+# nearest ungated leaf buffer and is driven from that buffer's input net, so
+# that the macros are clocked at the leaf's level while the leaf keeps its
+# load and its slew.
+proc clock_macro_buffers {iterms leaves cluster_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {$cluster_um * $dbu}]
+
+  set clusters {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] cluster_x cluster_y members
+      if {abs($cluster_x - $x) + abs($cluster_y - $y) <= $reach} {
+        lappend members $iterm
+        set count [llength $members]
+        set cluster_x [expr {($cluster_x * ($count - 1) + $x) / $count}]
+        set cluster_y [expr {($cluster_y * ($count - 1) + $y) / $count}]
+        lset clusters $index [list $cluster_x $cluster_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend clusters [list $x $y [list $iterm]] }
+  }
+
+  set number 0
+  foreach cluster $clusters {
+    lassign $cluster x y members
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set master [$leaf_buffer getMaster]
+
+    while {[$block findInst "clkmacro_$number"] ne "NULL"} { incr number }
+    set name "clkmacro_$number"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    utl::info FLW 9033 [format "clock: %s (%s) drives %d macro clock pins from %s, %.1f um from %s" \
+      $name [$master getName] [llength $members] [$parent getName] \
+      [expr {double($best_distance) / $dbu}] [$leaf_buffer getName]]
+    incr number
+  }
+}

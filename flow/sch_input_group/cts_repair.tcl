@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_LIB)/clock_leaves.tcl
 
-clock_hang_pins $::group_macro_clocks [clock_register_leaves core_clk]
+# Hung on the nearest leaf, the head macros' pins put 62 to 72 um of wire on
+# it and 150 ps of slew on its flip-flops (run 10). Each macro pair gets its
+# own buffer at the leaves' level instead.
+clock_macro_buffers $::group_macro_clocks [clock_register_leaves core_clk] 30.0
 
 # ------------------------------------------------------------------------------
 # Port budgets and repair
