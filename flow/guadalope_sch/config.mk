@@ -25,7 +25,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/guadalope_sch.func.sdc
 
 export CORNER             = WC
-export ASAP7_USE_VT       = RVT LVT
+# Synthesis and repair map to RVT and LVT (SLVT is barred on their command
+# line). SLVT is loaded for the matcher loop's cells, which vt_plan.tcl puts
+# on it.
+export ASAP7_USE_VT       = RVT LVT SLVT
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 1
 
@@ -58,6 +61,12 @@ export POST_PDN_TCL      = $(TOP_FLOW)/pdn_switched.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# LVS of the merged layout takes as taps only the masters that the top's own
+# database places, and the group's are TAPCELL_ASAP7_75t_L (its first Vt).
+# The top, which names RVT first, would get the R tap and leave the group's
+# wells without a tap in that check (run 11).
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 # scan_en is left free from placement on, so that repair buffers its 3,100
 # loads and the chains get hold repair. The SDC still holds test_mode.
 export SCH_TEST_PINS_FREE = 1
@@ -74,6 +83,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY          = 0.65
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/matcher_region.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+
+# The matcher loop's cells go to SLVT before repair, and the test_mode and
+# scan_en trees are built after it, while no case analysis hides them.
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/vt_plan.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/test_nets.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100

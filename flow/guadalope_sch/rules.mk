@@ -10,8 +10,9 @@ TOP_THREADS ?= 4
 TOP_GROUP_DB = $(GROUP_RESULTS)/3_place.odb
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless it
-# comes from the command line.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# comes from the command line. SLVT is barred from synthesis and repair, and
+# only the matcher loop's cells are put on it (vt_plan.tcl).
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/guadalope_sch/config.mk \
@@ -20,7 +21,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 TOP_OPENROAD = timeout 3600 openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-views synth-top floorplan-top place-top ir-early ir-place report-top picture-top early-top ci-top
+.PHONY: top-views synth-top floorplan-top place-top ir-early ir-place report-top picture-top early-top ci-top \
+  power-sources check-power-sources
 
 # ------------------------------------------------------------------------------
 # Implementation
@@ -50,7 +52,7 @@ floorplan-top: synth-top
 # change from the clock tree on.
 TOP_PLACE_IN = $(wildcard rtl/*.sv) constraints/guadalope_sch.func.sdc flow/guadalope_sch/config.mk \
   $(addprefix flow/guadalope_sch/,$(addsuffix .tcl,setup outline floorplan pdn pdn_switched scan_swap \
-  matcher_region matcher_release post_global_place scan_chains connect ingress_pins)) \
+  matcher_region matcher_release post_global_place scan_chains connect ingress_pins vt_plan test_nets)) \
   flow/lib/scan.tcl flow/lib/scan_domains.tcl
 
 # The abstract counts by its content, wherever the views lie.
@@ -157,6 +159,18 @@ do-final-top: kit-libs
 ir-early: floorplan-top
 	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_OUT=$(TOP_WORK)/ir TOP_VIEWS=$(TOP_VIEWS) \
 	  TOP_GROUP_DB=$(TOP_GROUP_DB) $(TOP_OPENROAD) flow/guadalope_sch/ir_early.tcl
+
+# Feed points of the sign-off's drop analysis from the floorplan's bump map.
+# check-power-sources fails when the committed list differs.
+power-sources: floorplan-top
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=signoff/guadalope_sch.sources.toml \
+	  $(TOP_OPENROAD) flow/guadalope_sch/power_sources.tcl
+
+check-power-sources: floorplan-top
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_WORK)/sources.toml \
+	  $(TOP_OPENROAD) flow/guadalope_sch/power_sources.tcl
+	diff signoff/guadalope_sch.sources.toml $(TOP_WORK)/sources.toml || \
+	  { echo "signoff/guadalope_sch.sources.toml does not match the floorplan: make power-sources"; exit 1; }
 
 # The same estimate with the placed cells in place of the tap cells
 ir-place: place-top
