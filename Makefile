@@ -326,4 +326,5 @@ all: group
 include scripts/ci.mk
 include scripts/netlist.mk
 include scripts/timing.mk
+include scripts/ir.mk
 include scripts/signoff.mk

@@ -31,6 +31,7 @@ signoff-top-run: signoff-top-build signoff-group-run
 # The project's own checks of what the command does not measure
 signoff-scripts: signoff-top-build
 	$(call ci_step,flat-timing,$(signoff_flow) flat-timing)
+	$(call ci_step,ir-drop,$(signoff_flow) ir-drop)
 	$(call ci_step,targets,$(signoff_flow) check-targets)
 	$(call ci_step,scan-shift,$(signoff_flow) sim-scan)
 	$(call ci_step,clamp,$(signoff_flow) sim-clamp)
@@ -44,7 +45,7 @@ signoff:
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 CI_KEEP_GOING=1 CI_LOGS=$(SIGNOFF_LOGS) \
 	  signoff-group-run signoff-top-run signoff-scripts || status=1; \
 	echo; printf '%-18s %-8s %8s\n' step verdict seconds; \
-	for step in group-build top-build group-signoff top-signoff flat-timing targets \
+	for step in group-build top-build group-signoff top-signoff flat-timing ir-drop targets \
 	    scan-shift clamp power-up bist; do \
 	  if [ -f $(SIGNOFF_LOGS)/$$step.result ]; then \
 	    read name verdict seconds < $(SIGNOFF_LOGS)/$$step.result; \
