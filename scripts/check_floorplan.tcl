@@ -238,6 +238,48 @@ proc pin_edge {inst} {
   return [dict get {{-1 0} W {1 0} E {0 -1} S {0 1} N} $turned]
 }
 
+# Metal of a supply shape as {routing_level box}, vias layer by layer
+proc supply_metal {shape} {
+  if {![$shape isVia]} {
+    return [list [list [[$shape getTechLayer] getRoutingLevel] [box_of $shape]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getBlockVia] }
+  lassign [$shape getViaXY] x y
+  set metal {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend metal [list [$layer getRoutingLevel] \
+      [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]]
+  }
+  return $metal
+}
+
+# Group pin behind a port, through up to three cells of either direction
+proc group_pin_of {bterm} {
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sch_input_group"} { return $iterm }
+      }
+      foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[[$other getMTerm] getSigType] in {SIGNAL CLOCK}} { lappend next [$other getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return NULL
+}
+
 # Any error ends the check as a failure.
 if {[catch {
 
@@ -348,15 +390,16 @@ for {set index 0} {$index < [$points size]} {incr index} {
 }
 set core_um2 [expr {abs($twice) / 2.0 / $dbu / $dbu}]
 
-# The group is judged on its own core. Its upper bound is the region's 55%,
-# and its lower bound is 47% because the placed database holds no hold
-# buffers yet: five on each of 852 macro inputs at 0.073 um2 are about 311 um2,
-# nearly three points of the group's core.
+# The group is judged on its own core. Its upper bound is the planned 65%.
+# The block's height is rounded up to whole 4.32 um steps, up to 6% of its
+# 71.28 um core, and the placed database holds no hold buffers yet (five on
+# each of 852 macro inputs at 0.073 um2, about 311 um2 or three points), so
+# the lower bound is 57%.
 if {$level eq "sch_input_group"} {
   set used [contents_um2 $block]
   set share [expr {100.0 * $used / $core_um2}]
-  report [expr {$share >= 47.0 && $share <= 55.0 ? "PASS" : "FAIL"}] utilization \
-    [format "%.1f%% (%.0f of %.0f um2), range 47 to 55%%" $share $used $core_um2]
+  report [expr {$share >= 57.0 && $share <= 65.0 ? "PASS" : "FAIL"}] utilization \
+    [format "%.1f%% (%.0f of %.0f um2), range 57 to 65%%" $share $used $core_um2]
 }
 
 # The top is judged flat over the L: its own cells and rate table, and each
@@ -416,8 +459,86 @@ if {$level eq "guadalope_sch" && [llength $notch] == 4} {
   foreach inst [concat $macros $cells] {
     if {[overlaps [box_of [$inst getBBox]] $notch]} { lappend inside [$inst getName] }
   }
-  report [expr {[llength $inside] == 0 ? "PASS" : "FAIL"}] "keep-out notch" \
-    "[llength $inside] instances in the notch [lrange $inside 0 4]"
+  set rows_in_notch {}
+  foreach row [$block getRows] {
+    if {[overlaps [box_of [$row getBBox]] $notch]} { lappend rows_in_notch [$row getName] }
+  }
+  report [expr {[llength $inside] + [llength $rows_in_notch] == 0 ? "PASS" : "FAIL"}] "keep-out notch" \
+    "[llength $inside] instances and [llength $rows_in_notch] rows in the notch\
+     [lrange $inside 0 2] [lrange $rows_in_notch 0 2]"
+}
+
+# Top supply metal on M1 to M6 stays 0.4 um clear of each group outline, so
+# that none meets the block's own grid. Only the M6 foot of an M6 to M7 via may
+# enter, where it lands on the block's M6 pin of the same net.
+if {$level eq "guadalope_sch"} {
+  set clearance [expr {round(0.4 * $dbu)}]
+  set rings {}
+  set landings {}
+  foreach name {u_group_lo u_group_hi} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    lappend rings $name [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+      [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getRoutingLevel] == 6} { lappend landings [list [[$iterm getNet] getName] [box_of $box]] }
+      }
+    }
+  }
+
+  set intrusions {}
+  set landed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        set near {}
+        foreach {name ring} $rings {
+          if {[overlaps [box_of $shape] $ring]} { lappend near $name $ring }
+        }
+        if {![llength $near]} continue
+        set via_foot 0
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          set via_foot [expr {[[$via getBottomLayer] getRoutingLevel] == 6 && [[$via getTopLayer] getRoutingLevel] == 7}]
+        }
+        foreach metal [supply_metal $shape] {
+          lassign $metal routing_level box
+          if {$routing_level < 1 || $routing_level > 6} continue
+          foreach {name ring} $near {
+            if {![overlaps $box $ring]} continue
+            set on_pin 0
+            if {$via_foot && $routing_level == 6} {
+              lassign $box bx0 by0 bx1 by1
+              foreach landing $landings {
+                lassign $landing pin_net pin_box
+                lassign $pin_box px0 py0 px1 py1
+                if {$pin_net eq [$net getName] && $bx0 >= $px0 && $by0 >= $py0 && $bx1 <= $px1 && $by1 <= $py1} {
+                  set on_pin 1
+                  break
+                }
+              }
+            }
+            if {$on_pin} {
+              incr landed
+            } else {
+              lassign $box bx0 by0 bx1 by1
+              lappend intrusions [format "%s M%d (%.3f %.3f %.3f %.3f) at %s" [$net getName] $routing_level \
+                [microns $bx0] [microns $by0] [microns $bx1] [microns $by1] $name]
+            }
+          }
+        }
+      }
+    }
+  }
+  report [expr {[llength $rings] == 4 && [llength $intrusions] == 0 ? "PASS" : "FAIL"}] "keep-out supply" \
+    "[llength $intrusions] top supply shapes on M1 to M6 within 0.4 um of a group, $landed via feet on\
+     the groups' own M6 pins [lrange $intrusions 0 2]"
 }
 
 # Halos are the flow's row cut-back around each macro. Global placement does
@@ -513,9 +634,35 @@ if {$level eq "sch_input_group"} {
   report [expr {$count == 6 ? "PASS" : "FAIL"}] "macro count" "$count fakeregfile_64x64, orientations $orients"
 }
 
-# The groups: u_group_hi R0 at the north edge, u_group_lo mirrored (MX) at the
-# south edge, both in the west leg
+# The rate table takes the southeast corner of the east column
 if {$level eq "guadalope_sch"} {
+  lassign $core_box cx0 cy0 cx1 cy1
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set ok [expr {abs($x1 - $cx1) <= $halo_x && abs($y0 - $cy0) <= $halo_y}]
+    report [expr {$ok ? "PASS" : "FAIL"}] "macro rate table" [format "%s at (%.2f, %.2f) to (%.2f, %.2f)%s" \
+      [$inst getName] [microns $x0] [microns $y0] [microns $x1] [microns $y1] [expr {$ok ? "" : ", not in the southeast corner"}]]
+  }
+}
+
+# The groups stand in the west leg, u_group_hi R0 at the north edge and
+# u_group_lo mirrored (MX) at the south edge, each east of the 4.32 um west
+# strip and west of the notch's core edge. Place snapping may move a block by
+# less than a site.
+if {$level eq "guadalope_sch"} {
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set core_notch_x $die_x1
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lassign $core_box cx0 cy0 cx1 cy1
+    if {[$point getX] > $cx0 && [$point getX] < $cx1 && [$point getY] > $cy0 && [$point getY] < $cy1} {
+      set core_notch_x [$point getX]
+    }
+  }
+  set site [expr {[llength [$block getRows]] ? [[[lindex [$block getRows] 0] getSite] getWidth] : 0}]
+  set strip [expr {round(4.32 * $dbu)}]
+
   foreach {name orient} {u_group_hi R0 u_group_lo MX} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -528,9 +675,30 @@ if {$level eq "guadalope_sch"} {
     if {[$inst getOrient] ne $orient} { lappend problems "orientation [$inst getOrient], $orient expected" }
     if {$name eq "u_group_hi" && abs($y1 - $cy1) > $halo_y} { lappend problems "not on the north edge" }
     if {$name eq "u_group_lo" && abs($y0 - $cy0) > $halo_y} { lappend problems "not on the south edge" }
-    if {[llength $notch] == 4 && $x1 > [lindex $notch 0]} { lappend problems "reaches past the notch" }
+    if {abs($x0 - $cx0 - $strip) > $site} {
+      lappend problems [format "west strip %.3f um" [microns [expr {$x0 - $cx0}]]]
+    }
+    if {$x1 > $core_notch_x} { lappend problems "reaches past the notch's core edge" }
     report [expr {[llength $problems] ? "FAIL" : "PASS"}] "macro $name" \
       [format "%s at (%.2f, %.2f) %s" [$inst getOrient] [microns $x0] [microns $y0] [join $problems {, }]]
+  }
+
+  # Every group signal but the ingress channels crosses the band, which takes
+  # 46 wires per um on M2, M4 and M6 after the router's derating.
+  set low  [$block findInst u_group_lo]
+  set high [$block findInst u_group_hi]
+  if {$low ne "NULL" && $high ne "NULL"} {
+    set crossing 0
+    foreach inst [list $low $high] {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && ![string match ing_* [$mterm getName]]} { incr crossing }
+      }
+    }
+    set band [microns [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax]}]]
+    set needed [expr {$crossing / 46.0}]
+    report [expr {$band >= $needed ? "PASS" : "FAIL"}] band \
+      [format "%.2f um between the groups, %d group pins need %.1f um" $band $crossing $needed]
   }
 }
 
@@ -539,12 +707,23 @@ if {$level eq "guadalope_sch"} {
 # ------------------------------------------------------------------------------
 
 set tolerance [expr {round(0.01 * $dbu)}]
-set half_height [expr {($die_y0 + $die_y1) / 2.0}]
 set groups_east $die_x0
+set low_east $die_x0
+set band_bottom $die_y0
+set band_top $die_y1
 foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "sch_input_group"} {
-    set groups_east [expr {max($groups_east, [[$inst getBBox] xMax])}]
+  if {[[$inst getMaster] getName] ne "sch_input_group"} continue
+  set box [$inst getBBox]
+  set groups_east [expr {max($groups_east, [$box xMax])}]
+  if {[$inst getName] eq "u_group_lo"} {
+    set low_east [$box xMax]
+    set band_bottom [$box yMax]
   }
+  if {[$inst getName] eq "u_group_hi"} { set band_top [$box yMin] }
+}
+set ram_west $die_x1
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} { set ram_west [expr {min($ram_west, [[$inst getBBox] xMin])}] }
 }
 
 # Channel of every ingress bit, from each bus's width over sixteen channels
@@ -554,38 +733,76 @@ foreach bterm [$block getBTerms] {
 }
 set channels [expr {$level eq "guadalope_sch" ? 16 : 8}]
 
-# Rules as {name pattern edge extra}
+# Ingress ports stand level with the group pin that they feed, and two M4
+# tracks from each other. Level is read as within two tracks.
+set track_step 0
+set grid [$block findTrackGrid [$tech findLayer M4]]
+if {$grid ne "NULL" && [$grid getNumGridPatternsY] > 0} {
+  lassign [$grid getGridPatternY 0] track_origin track_count track_step
+}
+set crowded [dict create]
 if {$level eq "guadalope_sch"} {
-  set rules {
-    {"ing_ 0 to 7"    ing_*          west  lower}
-    {"ing_ 8 to 15"   ing_*          west  upper}
-    {"ing_slot"       ing_slot*      west  {}}
-    {"xbar_"          xbar_*         south east_of_groups}
-    {"reg_"           reg_*          notch {}}
-    {"scan_"          scan_*         south {}}
-    {"test_mode"      test_mode      south {}}
-    {"core_clk/rst"   core_*         south {}}
+  set west_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ing_* $name] || [string match ing_slot* $name]} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} continue
+    lassign [box_of [[lindex $bpins 0] getBBox]] x0 y0 x1 y1
+    if {$x0 <= $die_x0 + $tolerance} { lappend west_pins [list [expr {($y0 + $y1) / 2}] $name] }
   }
-} else {
-  set rules {
-    {"ing_"           ing_*          west  {}}
-    {"top_"           top_*          south {}}
-    {"grp_"           grp_*          south {}}
+  set west_pins [lsort -integer -index 0 $west_pins]
+  for {set index 1} {$index < [llength $west_pins]} {incr index} {
+    lassign [lindex $west_pins [expr {$index - 1}]] below below_name
+    lassign [lindex $west_pins $index] above above_name
+    if {$above - $below < 2 * $track_step} {
+      dict set crowded $below_name 1
+      dict set crowded $above_name 1
+    }
   }
 }
 
+# Rules as {name regexp edge extras}. A port takes the first rule that
+# matches it, and in the top every signal port must match one.
+if {$level eq "guadalope_sch"} {
+  set rules {
+    {"ing_ 0 to 7"    {^ing_}                         west  {channel_low level}}
+    {"ing_ 8 to 15"   {^ing_}                         west  {channel_high level}}
+    {"ing_slot"       {^ing_slot}                     west  band}
+    {"scan_ 4 to 7"   {^scan_(in|out)\[[4-7]\]$}     west  band}
+    {"test controls"  {^(test_mode|scan_en)$}         west  band}
+    {"scan_ 0 to 3"   {^scan_(in|out)\[[0-3]\]$}     south east_of_low}
+    {"xbar_"          {^xbar_}                        south {east_of_groups west_of_ram}}
+    {"reg_"           {^reg_}                         notch {}}
+    {"core_clk/rst"   {^core_(clk|rst_n)$}            south east_of_low}
+  }
+} else {
+  set rules {
+    {"ing_"           {^ing_}                         west  {}}
+    {"top_"           {^top_}                         south {}}
+    {"grp_"           {^grp_}                         south {}}
+  }
+}
+
+set extra_words [dict create level "level with their group pins" band "in the band" \
+  east_of_low "east of u_group_lo" east_of_groups "east of the groups" west_of_ram "west of the rate table"]
+set claimed [dict create]
+set south_x [dict create]
 foreach rule $rules {
-  lassign $rule label pattern edge extra
+  lassign $rule label pattern edge extras
   set total 0
   set wrong {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
-    if {$extra in {lower upper}} {
+    if {[dict exists $claimed $name] || ![regexp $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
+    set group ""
+    if {[lsearch -glob $extras channel_*] >= 0} {
       if {![regexp {^(ing_\w+?)\[(\d+)\]$} $name -> bus bit] || $bus eq "ing_slot"} continue
       set channel [expr {$bit / ([dict get $bus_width $bus] / $channels)}]
-      if {($extra eq "lower") != ($channel < 8)} continue
+      if {("channel_low" in $extras) != ($channel < 8)} continue
+      set group [expr {$channel < 8 ? "u_group_lo" : "u_group_hi"}]
     }
+    dict set claimed $name 1
     incr total
     set bpins [$bterm getBPins]
     if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
@@ -601,20 +818,73 @@ foreach rule $rules {
                       $x0 >= [lindex $notch 0] - $tolerance}]
       }
     }
-    set centre [expr {($y0 + $y1) / 2.0}]
-    if {$extra eq "lower" && $centre >= $half_height} { set ok 0 }
-    if {$extra eq "upper" && $centre <= $half_height} { set ok 0 }
-    if {$extra eq "east_of_groups" && $x0 < $groups_east} { set ok 0 }
-    if {!$ok} { lappend wrong $name }
+    if {$edge eq "south"} { dict lappend south_x $label [expr {($x0 + $x1) / 2}] }
+    set centre [expr {($y0 + $y1) / 2}]
+    set problem ""
+    if {"band" in $extras && ($y0 < $band_bottom || $y1 > $band_top)} { set problem "outside the band" }
+    if {"east_of_low" in $extras && $x0 < $low_east} { set problem "west of u_group_lo's east edge" }
+    if {"east_of_groups" in $extras && $x0 < $groups_east} { set problem "west of the groups' east edge" }
+    if {"west_of_ram" in $extras && $x1 > $ram_west} { set problem "under the rate table" }
+    if {"level" in $extras} {
+      set iterm [group_pin_of $bterm]
+      if {$iterm eq "NULL"} {
+        set problem "reaches no group pin"
+      } elseif {[[$iterm getInst] getName] ne $group} {
+        set problem "feeds [[$iterm getInst] getName]"
+      } else {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$track_step == 0 || abs($centre - $pin_y) > 2 * $track_step} {
+          set problem [format "%.3f um from %s/%s" [microns [expr {$centre - $pin_y}]] $group \
+            [[$iterm getMTerm] getName]]
+        } elseif {[dict exists $crowded $name]} {
+          set problem "less than two tracks from a neighbour"
+        }
+      }
+    }
+    if {!$ok} {
+      lappend wrong $name
+    } elseif {$problem ne ""} {
+      lappend wrong "$name ($problem)"
+    }
   }
   set where [expr {$edge eq "notch" ? "notch south edge" : "$edge edge"}]
-  if {$extra ne ""} { append where ", [string map {_ { }} $extra]" }
+  foreach extra $extras {
+    if {[dict exists $extra_words $extra]} { append where ", " [dict get $extra_words $extra] }
+  }
   if {$total == 0} {
     report FAIL "pins $label" "no port matches $pattern"
   } else {
     report [expr {[llength $wrong] == 0 ? "PASS" : "FAIL"}] "pins $label" \
       "[expr {$total - [llength $wrong]}] of $total on the $where [lrange $wrong 0 3]"
   }
+}
+
+if {$level eq "guadalope_sch"} {
+  # South edge from the elbow eastward: clock and reset, chains 0 to 3, then
+  # the crossbar
+  set order {"core_clk/rst" "scan_ 0 to 3" "xbar_"}
+  set problems {}
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set west_label [lindex $order [expr {$index - 1}]]
+    set east_label [lindex $order $index]
+    if {![dict exists $south_x $west_label] || ![dict exists $south_x $east_label]} {
+      lappend problems "$west_label or $east_label missing"
+      continue
+    }
+    set west_end [tcl::mathfunc::max {*}[dict get $south_x $west_label]]
+    set east_start [tcl::mathfunc::min {*}[dict get $south_x $east_label]]
+    if {$west_end >= $east_start} { lappend problems "$west_label reaches east of $east_label" }
+  }
+  report [expr {[llength $problems] ? "FAIL" : "PASS"}] "pins south order" \
+    "[join $order {, }] from west to east [join $problems {, }]"
+
+  set others {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [dict exists $claimed [$bterm getName]]} continue
+    lappend others [$bterm getName]
+  }
+  report [expr {[llength $others] ? "FAIL" : "PASS"}] "pins other" \
+    "[llength $others] signal ports under no interface rule [lrange $others 0 3]"
 }
 
 # ------------------------------------------------------------------------------
@@ -704,6 +974,42 @@ if {$level eq "guadalope_sch"} {
 }
 
 # ------------------------------------------------------------------------------
+# Power sources
+# ------------------------------------------------------------------------------
+
+# The drop analysis of the sign-off is fed at the points that the flow's own
+# generator writes from this database's bump map, and the committed list must
+# be that output.
+if {$level eq "guadalope_sch"} {
+  set committed [file join $repo signoff guadalope_sch.sources.toml]
+  set generator [file join $repo flow guadalope_sch power_sources.tcl]
+  close [file tempfile generated .toml]
+  set ::env(TOP_DB) [file normalize $::env(FLOORPLAN_ODB)]
+  set ::env(TOP_SOURCES) $generated
+  if {![file readable $committed]} {
+    report FAIL "power sources" "signoff/guadalope_sch.sources.toml is missing"
+  } elseif {[catch {exec timeout 300 openroad -no_init -no_splash -exit -threads 1 $generator 2>@1} output]} {
+    report FAIL "power sources" "the generator failed: [lindex [split [string trim $output] \n] end]"
+  } else {
+    set channel [open $committed]
+    set expected [split [read $channel] "\n"]
+    close $channel
+    set channel [open $generated]
+    set written [split [read $channel] "\n"]
+    close $channel
+    set differ {}
+    for {set index 0} {$index < max([llength $expected], [llength $written])} {incr index} {
+      if {[lindex $expected $index] ne [lindex $written $index]} { lappend differ [expr {$index + 1}] }
+    }
+    set points [llength [lsearch -all -regexp $written {^\s*\["M}]]
+    report [expr {[llength $differ] == 0 && $points > 0 ? "PASS" : "FAIL"}] "power sources" \
+      "[llength $differ] lines of signoff/guadalope_sch.sources.toml differ from the $points points generated\
+       [lrange $differ 0 3]"
+  }
+  file delete $generated
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -734,6 +1040,7 @@ foreach inst $cells {
 
 set traces [dict create]
 set unstitched 0
+set own_chains 0
 dict for {chain expected} $plan {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   if {$bterm eq "NULL"} {
@@ -741,14 +1048,19 @@ dict for {chain expected} $plan {
   } else {
     dict set traces $chain [trace_chain $bterm]
   }
-  if {[dict get $traces $chain status] eq "unstitched"} { incr unstitched }
+  if {[lindex $expected 2] eq ""} {
+    incr own_chains
+    if {[dict get $traces $chain status] eq "unstitched"} { incr unstitched }
+  }
 }
 
-# Before the flow stitches chains, FLOORPLAN_PRE_SCAN=1 reports them as not
-# judged. Without it, unstitched chains fail.
-if {$unstitched == [dict size $plan]} {
+# The flow stitches the level's own chains at placement. On an earlier stage,
+# given FLOORPLAN_PRE_SCAN=1, all chains are left unjudged while none of the
+# level's own is stitched, because the groups' chains reach their blocks from
+# the floorplan on. Without it, unstitched chains fail.
+if {$unstitched == $own_chains} {
   if {[info exists ::env(FLOORPLAN_PRE_SCAN)] && $::env(FLOORPLAN_PRE_SCAN) eq "1"} {
-    report SKIP chains "not stitched yet, pre-scan stage ($scan_flops scan flops)"
+    report SKIP chains "stitched at placement, not judged before it ($scan_flops scan flops)"
   } else {
     report FAIL chains "not stitched yet ($scan_flops scan flops)"
   }

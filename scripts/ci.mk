@@ -10,11 +10,13 @@ CI_TOP         := $(abspath $(CI_DIR))/guadalope_sch
 CI_VIEWS       := $(abspath $(CI_DIR))/views
 CI_GROUP_GP    := $(CI_GROUP)/results/asap7/sch_input_group/base/3_3_place_gp.odb
 CI_TOP_NETLIST := $(CI_TOP)/results/asap7/guadalope_sch/base/1_2_yosys.v
+CI_TOP_PLAN    := $(CI_TOP)/results/asap7/guadalope_sch/base/2_floorplan.odb
 CI_TOP_PLACED  := $(CI_TOP)/results/asap7/guadalope_sch/base/3_place.odb
 
 # Mutants join the function checks once the testbench passes (CI_MUTANTS=1),
 # and coverage from the RTL freeze on.
-# The top is placed in CI only with CI_PLACE_TOP=1.
+# The top goes through its floorplan stage in CI, and is placed only with
+# CI_PLACE_TOP=1.
 CI_MUTANTS   ?= 1
 CI_PLACE_TOP ?= 0
 
@@ -59,7 +61,7 @@ signoff_verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF ($(2))' || \
   { echo "verdict: $$(tail -n 1 $(1))"; exit 1; }
 
 .PHONY: ci ci-function ci-group-function ci-scan-selftest ci-group-place ci-group-checks ci-group-early ci-group-floorplan \
-  ci-group-views ci-top-synth ci-top-place ci-top-early ci-top-floorplan check-floorplan-selftest
+  ci-group-views ci-top-synth ci-top-plan ci-top-place ci-top-early ci-top-floorplan check-floorplan-selftest
 
 ci-function:
 	$(call ci_step,function,signoff run signoff/guadalope_sch.toml --only $(CI_FUNCTION_CHECKS) \
@@ -123,9 +125,17 @@ ci-top-early: ci-top-synth
 	  -D views=$(CI_VIEWS) --out $(CI_DIR)/early-guadalope_sch -j $(CI_FLOW_THREADS) \
 	  && $(call signoff_verdict,$(CI_LOGS)/top-early.log,PARTIAL))
 
-ci-top-floorplan:
-	@echo "ci: top-floorplan not run, because CI does not place the top (CI_PLACE_TOP=1 does)"
-	@mkdir -p $(CI_LOGS) && echo "top-floorplan NOT-RUN 0" > $(CI_LOGS)/top-floorplan.result
+# The floorplan stage runs beside the early check of the netlist. It is
+# mostly one thread, so it takes the checks' share.
+ci-top-plan: ci-top-synth
+	$(call ci_step,top-plan,$(call ci_flow,$(CI_CHECK_THREADS)) floorplan-top)
+
+# The top's own chains are stitched at placement, so on the floorplan they
+# are shown as not judged.
+ci-top-floorplan: ci-top-plan
+	$(call ci_step,top-floorplan,FLOORPLAN_ODB=$(CI_TOP_PLAN) FLOORPLAN_GROUP_ODB=$(CI_GROUP_GP) \
+	  FLOORPLAN_PRE_SCAN=1 $(FLOORPLAN_CHECK))
+	@grep '^SKIP' $(CI_LOGS)/top-floorplan.log || true
 endif
 
 # ------------------------------------------------------------------------------
@@ -133,6 +143,9 @@ endif
 # ------------------------------------------------------------------------------
 
 # The branches run side by side, and every step runs before the summary.
+CI_STEPS := function group-function scan-selftest group-place group-checks group-early group-floorplan group-views \
+  $(if $(filter 1,$(CI_PLACE_TOP)),top-place,top-synth top-plan) top-early top-floorplan
+
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
@@ -140,13 +153,12 @@ ci:
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j4 CI_KEEP_GOING=1 ci-group-function ci-group-floorplan \
 	  ci-top-early ci-top-floorplan ci-scan-selftest || status=1; \
 	echo; printf '%-18s %-8s %8s\n' step verdict seconds; \
-	for step in function group-function scan-selftest group-place group-checks group-early group-floorplan group-views \
-	    top-synth top-place top-early top-floorplan; do \
+	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_LOGS)/$$step.result ]; then \
 	    read name verdict seconds < $(CI_LOGS)/$$step.result; \
 	    printf '%-18s %-8s %8s\n' $$step $$verdict $$seconds; \
 	    [ $$verdict != FAIL ] || status=1; \
-	  elif [ $$step != top-place ] || [ $(CI_PLACE_TOP) = 1 ]; then \
+	  else \
 	    printf '%-18s %-8s %8s\n' $$step NOT-RUN -; status=1; \
 	  fi; \
 	done; \
@@ -158,35 +170,51 @@ ci:
 # Floorplan check on bad inputs
 # ------------------------------------------------------------------------------
 
-# Each case edits a copy of the placed group and names, in its expect line,
-# the failure that the check must then report. The same line must be absent
-# from the check of the unchanged database.
-FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
-SELFTEST_DIR    := $(CI_DIR)/floorplan-selftest
+# Each case edits a copy of a database and names, in its expect lines, the
+# failures that the check must then report. The unchanged database must pass.
+# Group cases edit the group after global placement, and the top's cases
+# (floorplan_top_*) the top's floorplan stage.
+GROUP_FLOORPLAN_CASES := $(filter-out tests/cases/floorplan_top_%,$(sort $(wildcard tests/cases/floorplan_*.tcl)))
+TOP_FLOORPLAN_CASES   := $(sort $(wildcard tests/cases/floorplan_top_*.tcl))
+SELFTEST_DIR          := $(CI_DIR)/floorplan-selftest
+
+# floorplan_cases NAME, CASES, DATABASE, CHECK_SETTINGS: a shell fragment
+# that counts each miss in $$failures
+define floorplan_cases
+FLOORPLAN_ODB=$(3) $(4) $(FLOORPLAN_CHECK) > $(SELFTEST_DIR)/$(1)_baseline.log 2>&1 \
+  || { echo "$(1) baseline: the unchanged database fails"; grep -E '^FAIL|^FLOORPLAN' $(SELFTEST_DIR)/$(1)_baseline.log; \
+       failures=$$((failures + 1)); }; \
+for case in $(2); do \
+  name=$$(basename $$case .tcl); \
+  expects=$$(sed -n 's/^# expect: //p' $$case); \
+  if [ -z "$$expects" ]; then echo "$$name: no expect line"; failures=$$((failures + 1)); continue; fi; \
+  CASE_IN=$(3) CASE_OUT=$(abspath $(SELFTEST_DIR))/$$name.odb \
+    timeout 600 openroad -no_init -no_splash -exit -threads 1 $$case > $(SELFTEST_DIR)/$$name.apply.log 2>&1 \
+    || true; \
+  if [ ! -f $(SELFTEST_DIR)/$$name.odb ]; then \
+    echo "$$name: the case did not apply"; failures=$$((failures + 1)); continue; fi; \
+  if FLOORPLAN_ODB=$(SELFTEST_DIR)/$$name.odb $(4) $(FLOORPLAN_CHECK) > $(SELFTEST_DIR)/$$name.log 2>&1; then \
+    echo "$$name: the check passed a bad input"; failures=$$((failures + 1)); continue; fi; \
+  while read -r expect; do \
+    if grep -Eq "$$expect" $(SELFTEST_DIR)/$(1)_baseline.log; then \
+      echo "$$name: the unchanged database already fails with /$$expect/"; failures=$$((failures + 1)); \
+    elif ! grep -Eq "$$expect" $(SELFTEST_DIR)/$$name.log; then \
+      echo "$$name: the check failed, but not with /$$expect/"; failures=$$((failures + 1)); \
+    else \
+      echo "$$name: failed as expected: $$(grep -E "$$expect" $(SELFTEST_DIR)/$$name.log | head -n 1 | cut -c1-150)"; \
+    fi; \
+  done <<< "$$expects"; \
+  rm -f $(SELFTEST_DIR)/$$name.odb; \
+done;
+endef
 
 check-floorplan-selftest:
-	$(call ci_flow,$(CI_FLOW_THREADS)) global-place-group
+	$(call ci_flow,$(CI_FLOW_THREADS)) global-place-group floorplan-top
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
-	FLOORPLAN_ODB=$(CI_GROUP_GP) $(FLOORPLAN_CHECK) > $(SELFTEST_DIR)/baseline.log 2>&1 || true
-	grep -q '^FLOORPLAN CHECK' $(SELFTEST_DIR)/baseline.log
 	@failures=0; \
-	for case in $(FLOORPLAN_CASES); do \
-	  name=$$(basename $$case .tcl); \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if [ -z "$$expect" ]; then echo "$$name: no expect line"; failures=$$((failures + 1)); continue; fi; \
-	  CASE_IN=$(CI_GROUP_GP) CASE_OUT=$(abspath $(SELFTEST_DIR))/$$name.odb \
-	    timeout 600 openroad -no_init -no_splash -exit -threads 1 $$case > $(SELFTEST_DIR)/$$name.apply.log 2>&1 \
-	    || true; \
-	  if [ ! -f $(SELFTEST_DIR)/$$name.odb ]; then \
-	    echo "$$name: the case did not apply"; failures=$$((failures + 1)); continue; fi; \
-	  if FLOORPLAN_ODB=$(SELFTEST_DIR)/$$name.odb $(FLOORPLAN_CHECK) > $(SELFTEST_DIR)/$$name.log 2>&1; then \
-	    echo "$$name: the check passed a bad input"; failures=$$((failures + 1)); continue; fi; \
-	  if grep -Eq "$$expect" $(SELFTEST_DIR)/baseline.log; then \
-	    echo "$$name: the unchanged database already fails this way"; failures=$$((failures + 1)); continue; fi; \
-	  if ! grep -Eq "$$expect" $(SELFTEST_DIR)/$$name.log; then \
-	    echo "$$name: the check failed, but not with /$$expect/"; failures=$$((failures + 1)); continue; fi; \
-	  echo "$$name: failed as expected: $$(grep -E "$$expect" $(SELFTEST_DIR)/$$name.log | head -n 1)"; \
-	done; \
-	if [ $$failures -ne 0 ]; then echo "FLOORPLAN SELFTEST FAIL ($$failures cases)"; exit 1; fi; \
-	echo "FLOORPLAN SELFTEST PASS ($(words $(FLOORPLAN_CASES)) cases)"
+	$(call floorplan_cases,group,$(GROUP_FLOORPLAN_CASES),$(CI_GROUP_GP),) \
+	$(call floorplan_cases,top,$(TOP_FLOORPLAN_CASES),$(CI_TOP_PLAN),FLOORPLAN_GROUP_ODB=$(CI_GROUP_GP) FLOORPLAN_PRE_SCAN=1) \
+	cases=$(words $(GROUP_FLOORPLAN_CASES) $(TOP_FLOORPLAN_CASES)); \
+	if [ $$failures -ne 0 ]; then echo "FLOORPLAN SELFTEST FAIL ($$failures misses in $$cases cases)"; exit 1; fi; \
+	echo "FLOORPLAN SELFTEST PASS ($$cases cases)"
