@@ -579,3 +579,32 @@ first cycle after a reset is the cycle after that edge.
      - After a core reset every queue is empty, and after a power-down and
        power-up so is every queue of inputs 8 to 15. The channels concerned
        must start empty too.
+
+7. Values left free
+===================
+
+Some values at the ports of ``sch_input_group`` (*Guadalope-SCH
+Specification*, section 3.3) have no meaning, and the top must not depend on
+them. They are given in the following table. The dequeue fields are also
+outputs of the top, and a channel must not depend on them either.
+
+.. list-table:: Output values left free
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Output
+     - Free while
+   * - ``ing_deq_output``, ``ing_deq_class`` of a channel
+     - ``ing_deq_valid`` of that channel is 0 and its logic is out of reset.
+       At the top, channels 8 to 15 read 0 while clamped.
+   * - ``grp_choice_class``, ``grp_choice_credit`` of an input
+     - ``grp_choice_valid`` of that input is 0 and the group is out of reset
+   * - ``grp_avail1`` to ``grp_avail3``
+     - the group's reset is asserted and its second rising edge of
+       ``core_clk`` has not yet passed. The first edge loads the totals of
+       the thresholds as they stood, counting a count write in flight. From
+       the second edge the bits are 0 until the first E6 after the release.
+   * - every output but ``ing_enq_ready`` and ``ing_ack_ready``
+     - ``test_mode`` is 1 and the group is out of reset. Every clock gate is
+       then open, so the thresholds, aged flags and availability bits load at
+       every edge.

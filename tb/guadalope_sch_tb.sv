@@ -208,9 +208,10 @@ module guadalope_sch_tb;
   // Run control and reporting
   // ----------------------------------------------------------------------------
 
-  string       test_name = "workload";
-  int          seed      = 1;
-  int          errors    = 0;
+  string       test_name   = "workload";
+  int          seed        = 1;
+  bit          board_reset = 1'b0;
+  int          errors      = 0;
   int unsigned random_state;
   sch_model    model;
 
@@ -955,11 +956,12 @@ module guadalope_sch_tb;
   // edge to clear its synchroniser before the first clock edge. Test mode is
   // held for the first cycles, so that the group takes its reset from the pin
   // at that edge and its assertions judge no state from before the reset.
+  // +board_reset keeps test_mode low throughout, as the board holds it.
   task automatic apply_reset();
     core_reset_hold = 16;
     core_rst_n      = 1'b0;
     reg_rst_n       = 1'b0;
-    test_mode       = 1'b1;
+    test_mode       = !board_reset;
     wait_cycles(4);
     @(negedge core_clk);
     test_mode = 1'b0;
@@ -1825,6 +1827,7 @@ module guadalope_sch_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    board_reset = $test$plusargs("board_reset");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     for (int n = 0; n < test_name.len(); n++)
       random_state = random_state * 31 + test_name[n];
