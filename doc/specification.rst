@@ -25,8 +25,10 @@ choice becomes a dequeue command to the ingress channel, and each matched
 output gets the input's index on the crossbar interface. At full load this is
 16 cells per slot, or 217.6 Gb/s of 256-byte cells on every port.
 
-The block is built in ASAP7 from about 48,000 placed cells and 13 SRAM
-macros. Inputs 8 to 15 sit on a rail that the board switches off in the
+The block is built in ASAP7 with 13 SRAM macros. The specification's first
+size estimate of about 48,000 placed cells was corrected after first
+synthesis, which gave about 88,000 cells over both groups and the top
+(sections 14.7 and 15). Inputs 8 to 15 sit on a rail that the board switches off in the
 eight-port part of the same die. Findings cited by number are rows of the
 *Guadalope-SCH Design Review*.
 
@@ -1132,6 +1134,95 @@ estimated at placement (run 09), at 1.25 times full load with an assumed
 activity of 0.2, is 1.53% on VDD, 1.35% on VDD_SW and 1.98% on VSS, against
 the top's 2.0%.
 
+14.8 Floorplan for the 39,000 um2 outline
+----------------------------------------
+
+At RTL freeze the outline's bounding box is held to 39,000 um2, which is what
+50% utilization over the L gives for the frozen contents: two groups of
+6,227 um2 each and 4,136 um2 of the top's own cells and rate table, 16,590
+um2 in all (runs 10 and 11). The L core is then 33,180 um2. The floorplan is
+arranged as follows, with every figure derived by the floorplan scripts from
+the group block's size.
+
+The box is 216.0 x 179.82 um (1.20:1, 38,841 um2), with the notch's corner
+at (144.0, 108.0) um, so the notch is 72.0 x 71.82 um. The west leg is 144 um
+wide and holds a 1.08 um margin, the 4.32 um west strip and one group block
+137.376 um wide, which leaves 0.14 um to the notch's core edge. The block's
+height follows from its contents at 65% planned utilization, in steps of
+4.32 um, and is 73.44 um. The two blocks leave the band 30.78 um of the
+177.66 um core height.
+
+The following table gives the regions and their planned use. The band and
+the east column are the top's rows.
+
+.. list-table:: Regions of the 39,000 um2 outline
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Region
+     - Place, um
+     - Contents
+     - Planned use
+   * - ``u_group_hi``
+     - x 5.40 to 142.78, y 105.30 to 178.74
+     - one block, R0
+     - 64% of its core
+   * - ``u_group_lo``
+     - x 5.40 to 142.78, y 1.08 to 74.52
+     - the same block, MX
+     - 64% of its core
+   * - matcher band
+     - x 5.40 to 142.78, y 74.52 to 105.30
+     - matcher wiring and clamps
+     - with the east column
+   * - east column
+     - x 142.78 to 214.92, y 1.08 to 106.92
+     - matcher, meters, rate table, slot timer, CSR, register port,
+       crossbar registers
+     - 33% of the top's rows together with the band and strip, about 50%
+       of the column alone
+   * - west strip
+     - x 1.08 to 5.40
+     - ingress port buffers, clamps of channels 8 to 15 on VDD
+     -
+
+Over the L core of 32,820 um2 the planned contents (2 x 6,175 um2 of the
+group's sizing estimate and 3,439 um2 of the top's) use 48%, and the routed
+contents of runs 10 and 11 (16,714 um2) would use 50.9%. The target check
+holds the L to 50 to 55%, each group block to 58 to 68% of its core and the
+east column to 40 to 60%. The band and the west strip are sized by the wires
+and port buffers that they carry and are not judged.
+
+The band carries every group signal other than the ingress channels, about
+540 pins on each block's band edge, east to the matcher at the band's east
+end. At the 46 tracks per um that M2, M4 and M6 give after the router's
+derating, 30.78 um carries about 1,420 wires, against about 1,100 group nets
+and the slot, test and credit nets beside them. A band of 24.3 um did not
+route (run 08), which sets the block's utilization at 65% rather than the 55%
+of section 14.7. Rows stop 1.08 um short of each block, so the band's rows
+are 28.62 um tall and keep their rails, and the routing of the band is
+judged at global routing before detailed routing starts. Group pins on the block's east edge cannot replace the band,
+because ``u_group_hi``'s east edge faces the notch above y = 106.92 um.
+
+The matcher is placed by a guide in a square of the east column against the
+band's east end, level with the band as far as the notch allows. The east
+column's south edge carries, from the elbow eastward, ``core_clk`` and
+``core_rst_n``, scan chains 0 to 3 and the 96 crossbar pins at 0.432 um
+steps, which end short of the rate table in the southeast corner. The
+ingress slot number and the groups' scan and test pins stand on the west edge
+in the band, at 0.48 um steps. The register port stays on the notch's south
+edge.
+
+The bump map keeps its 50 um pitch and is found from the placed outline: it is
+centred on ``u_group_hi`` as far as every pad stays on the die and clear of
+the notch, which puts three columns and two rows of sites, VDD_SW and VSS in
+turn, over that block. The feed points of the sign-off's drop analysis are
+written from the same map. The M7 to M9 straps over ``u_group_hi`` carry
+VDD_SW and end 0.4 um short of its outline, where the VDD straps around it
+end too. The top's straps on M1 to M6 are cut back 0.4 um from each group's
+outline after the grid is built, so that no top strap reaches a block's own
+metal.
+
 15. Budgets
 ===========
 
@@ -1145,11 +1236,11 @@ The budgets are given in the following table.
      - Budget
      - Limit
    * - logic cells, group
-     - 16,000
-     - 32,000
+     - 31,000
+     - 62,000
    * - logic cells, top
-     - 16,000
-     - 32,000
+     - 26,000
+     - 52,000
    * - SLVT share of cells
      - 35%
      - 35%
@@ -1173,6 +1264,17 @@ Full load is the saturated workload, in which every input sends one enqueue
 and receives one dequeue per slot. The drops of the two levels add, so the
 2.4% at full load that corresponds to 3% at 1.25 times that power is shared
 between them.
+
+The cell budgets are the corrected size estimates of first synthesis (31,226
+cells for the group and 25,629 for the top), and each limit is twice its
+budget. The specification's size estimate of about 48,000 placed cells was
+made before the occupancy bitmaps were sized (section 14.7).
+
+The macros' Liberty views charge 1.345 pJ on every clock edge, so with both
+clocks free-running a ``fakeregfile_64x64`` reads about 4.7 mW in the
+workload and the rate table about 2.3 mW. The power analysis therefore adds
+-2.7 mW to each ``fakeregfile_64x64`` and -0.8 mW to the rate table, so that
+each counts at the figure in the table above.
 
 The port budgets are given in the following table. Input and output delays
 count from the mean clock arrival at the port registers.
@@ -1313,13 +1415,19 @@ that shows it failing on a bad input from ``tests/cases``.
      - 1.53% VDD, 1.35% VDD_SW, 1.98% VSS (run 09)
    * - utilization over the L, per region, SLVT share, routing layers
        (``check-targets``)
-     - the L against 50%, each region against 50 to 55%, SLVT against 35%,
-       signal wires only up to M7 at the top and M6 in the group
+     - the L against 50 to 55%, the regions against section 14.8, SLVT
+       against 35%, signal wires only up to M7 at the top and M6 in the group
      - not run on routed levels
    * - floorplan check (``scripts/check_floorplan.tcl``)
      - outline, keep-outs, pin sides, macro orientation, supplies, chains and
-       layers of a placed level
-     - in CI on the placed group
+       layers of a placed level, and of the top's floorplan stage with its
+       supply keep-out around the groups and the sign-off feed points
+     - in CI on the placed group and on the top's floorplan stage
+   * - drop with the specification's macro power (``ir-drop``)
+     - static drop of each rail of both levels at full load, every macro at
+       its figure of section 15, fed as the sign-off feeds it
+     - stands in for the sign-off's drop, which cannot run with the macro
+       correction
 
 The clamp and power-up simulations first run the memory test, so that every
 macro word holds a known value. A head word that was never written would

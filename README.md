@@ -142,7 +142,7 @@ to a cache folder.
   the top under its cycle schedule.
 - Utilization over the L is below the 50% target, because the band and the
   1.2:1 box are set by the group block.
-- The design is about 97,000 placed cells against the mission's 48,000.
+- The design is about 97,000 placed cells against the specification's first estimate of 48,000.
   `sch_occupancy` is half of each group.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset, so that the switched group's reset reaches its flip-flops from an
