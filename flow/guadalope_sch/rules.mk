@@ -84,7 +84,7 @@ TOP_ORFS_LATE = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_VIEW_FILES) constraints/guadalope_sch.func.sdc \
-  $(addprefix flow/guadalope_sch/,config.mk clock.tcl setup.tcl) flow/lib/clock_leaves.tcl
+  $(addprefix flow/guadalope_sch/,config.mk clock.tcl clock_tree.tcl setup.tcl)
 TOP_GRT_IN   = $(TOP_STAMPS)/cts flow/guadalope_sch/route_connect.tcl
 TOP_ROUTE_IN = $(TOP_STAMPS)/global_route
 TOP_ECO_IN   = $(TOP_STAMPS)/route flow/guadalope_sch/eco_timing.tcl
