@@ -1059,15 +1059,27 @@ and the east column, and ``reg_clk`` enters with the register port on the
 notch edge. Each group block has its own tree. The register port is the only
 ``reg_clk`` logic, and its flip-flops form scan chain 3.
 
-Each group view carries its internal clock latency (232 to 386 ps at SS after
-the group's global routing), and the top's tree builder balances the group
-pins against it, so they are clocked early: 163 ps at the pins against up to
-681 ps at the top's own clock pins at SS (run 09). Macro clock pins leave the
-clock net before the tree is built and then join the register leaf nearest
-to them, because the tree builder would otherwise clock them on a tree of
-their own well ahead of the flip-flops. A macro pin more than 40 um from that
-leaf is to get a buffer of its own next to it, as an ECO on the routed group
-(run 10 gives the state of that ECO).
+The top's tree is designed around the tree builder, as follows.
+
+* The matcher's flip-flops hang on a root buffer of their own before the
+  tree is built, so that the builder balances the iteration loop as one
+  subtree. Its root is then moved to the tree net whose arrival brings the
+  subtree to the top's mean flip-flop latency.
+* A group's pins must be clocked ahead of the top's flip-flops by the group's
+  internal latency, since the crossings give each side half a period. Each
+  group pin has its own buffer chain from the port, outside the tree, and the
+  top's tree starts a stage later while the later group pin cannot meet that
+  target. The group's internal latency at SS is a setting of the top's
+  clock script and follows the group block (280.0 ps for run 13's block at
+  global routing).
+* The rate table's clock pin gets a buffer of its own on the tree net whose
+  arrival matches the top's mean flip-flop latency.
+
+In the group, macro clock pins leave the clock net before the tree is built,
+because the builder would otherwise clock them on a tree of their own well
+ahead of the flip-flops. Each pair of macros then gets a copy of the nearest
+register leaf's buffer, fed from that leaf's input net, so that the macros
+are clocked at the leaves' arrival and the leaf keeps its own load and slew.
 
 14.7 Floorplan after first synthesis
 ------------------------------------
@@ -1222,6 +1234,17 @@ VDD_SW and end 0.4 um short of its outline, where the VDD straps around it
 end too. The top's straps on M1 to M6 are cut back 0.4 um from each group's
 outline after the grid is built, so that no top strap reaches a block's own
 metal.
+
+14.9 Threshold voltages
+-----------------------
+
+The group maps to LVT and RVT and lets repair take SLVT. The top maps to RVT
+and LVT, and SLVT is barred from its synthesis and repair. Before repair at
+placement, the combinational cells of ``u_matcher`` that lie on a path from a
+matcher register to a matcher register and come within 5% of the period
+(59 ps) of failing are put on SLVT, because the iteration loop closes every
+clock. The share of SLVT cells is held to 35% over both levels by the target
+check.
 
 15. Budgets
 ===========
