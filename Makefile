@@ -328,3 +328,4 @@ include scripts/netlist.mk
 include scripts/timing.mk
 include scripts/ir.mk
 include scripts/signoff.mk
+include scripts/handoff.mk

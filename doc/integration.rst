@@ -6,132 +6,413 @@ Guadalope-SCH Integration Notes
 ========
 
 Guadalope-SCH is handed to chip integration as one hardened block,
-``guadalope_sch``, with the two copies of the input group inside it. Its
-L-shaped outline leaves the northeast notch to the configuration and
-telemetry block, whose register bus meets the register port on the notch's
-south edge. Pin edges, outline and bump grid are given in the
-*Guadalope-SCH Specification*, section 14, and every port in the
-*Guadalope-SCH Interface*, section 1.
+``guadalope_sch``, in ASAP7. It contains two copies of the input group
+``sch_input_group``: ``u_group_lo`` (inputs 0 to 7, mirrored, MX) in the
+southwest corner and ``u_group_hi`` (inputs 8 to 15, R0) above it, with the
+matcher band between them. ``u_group_hi`` is the switched domain PD_HI on
+VDD_SW. Everything else is on VDD. The ports and their protocols are given in
+the *Guadalope-SCH Interface*, and the floorplan in the *Guadalope-SCH
+Specification*, section 14.
 
-1.1 Hand-off views
-------------------
+1.1 Outline
+-----------
 
-The views handed over are given in the following table. ``make
-handoff-top`` writes them into ``build/handoff`` from the routed top and the
-sign-off runs of both levels. It has not run yet, because the top is not
-routed.
+The outline is an L whose northeast notch is left to the configuration and
+telemetry block. Its figures are derived by the floorplan scripts from the
+size of the group block, so they move whenever the block does. The rules are
+as follows.
 
-.. list-table:: Hand-off views
+* The west leg holds a 1.08 um margin, the 4.32 um west strip, one group
+  block and a second margin.
+* The bounding box is 1.2:1 and a whole number of row pairs (0.54 um) tall.
+* Both group blocks and the matcher band between them fit in the height.
+* The notch takes a third of the width and two fifths of the height.
+* The width grows where the top's own rows would be used past 50%.
+
+The outline of the database that the current views were made from is given
+in the following table. It is the outline of run 11 and is superseded. The
+outline now planned has a box of about 216 x 180 um, at most 39,000 um2, with
+the same proportions.
+
+.. list-table:: Outline of run 11
    :header-rows: 1
-   :widths: 18 82
+   :widths: 40 30 30
 
-   * - View
-     - Contents
-   * - GDS
-     - layout of the top with both group copies, macros included
-   * - LEF
-     - outline, signal pins on M1 to M7, power pins VDD, VDD_SW and VSS,
-       obstructions
-   * - Liberty
-     - timing of every port at the slow and the fast corner, one file per
-       corner
-   * - netlist
-     - final Verilog netlist of the top and of ``sch_input_group``
-   * - SPEF
-     - parasitics of both levels at each corner
-   * - SDC
-     - constraints of the top for modes ``func`` and ``shift``
-   * - UPF
-     - ``upf/guadalope_sch.upf``, the two power domains
-   * - abstract
-     - the LEF and the Liberty together, which stand for the block at the
-       chip level
+   * - Item
+     - Value
+     - Source
+   * - bounding box
+     - 248.400 x 206.820 um
+     - run 11, abstract
+   * - notch corner
+     - (165.672, 124.200) um
+     - run 11, abstract
+   * - notch
+     - 82.728 x 82.620 um
+     - run 11, abstract
+   * - ``u_group_lo``, MX
+     - x 5.424 to 148.416, y 1.080 to 83.160 um
+     - run 11, database
+   * - ``u_group_hi``, R0
+     - x 5.424 to 148.416, y 123.696 to 205.776 um
+     - run 11, database
 
-2. Power domains and UPF
-========================
+The origin is the southwest corner of the box. The notch is open on every
+layer in the abstract, so the neighbouring block may place cells and route
+there. The block's own M1 to M9 cover the rest of the L.
 
-The block has two domains, PD_AON on VDD and PD_HI on VDD_SW, with VSS
-shared and joined in metal inside the block. PD_HI is ``u_group_hi`` alone.
-``upf/guadalope_sch.upf`` describes both domains, their supply ports and
-their instances. VDD_SW is switched off the die, by the board, so the block
-contains no power switch. Both rails have the same voltage, so no level
-shifter is needed, and no state is retained in PD_HI.
+1.2 Pin map
+-----------
 
-The clamps are ordinary AND gates in the RTL (``sch_clamp``), placed in
-PD_AON, and need no isolation cells from the chip flow. Every output of
-``u_group_hi`` and its enqueue and acknowledgment valids pass them. They
-drive 0 while ``CTRL.hi_clamp`` is 1 and ``test_mode`` is 0. Sign-off does
-not judge the UPF, the supply of each cell or behaviour with a domain off.
-The four-state simulation of the final netlist (*Guadalope-SCH
-Specification*, section 16) stands in for that.
+Every interface leaves the block on its own edge, and the pin map is given
+in the following table. Positions are those of run 11. They move with the
+outline, and ``guadalope_sch.pins.txt`` in the hand-off package gives them
+for the database that the package was made from.
 
-3. Power sequences
+.. list-table:: Pins by edge (run 11)
+   :header-rows: 1
+   :widths: 16 34 8 10 32
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Place
+   * - west
+     - ``ing_*`` of channels 0 to 7
+     - M4
+     - 344
+     - level with ``u_group_lo``'s pins, channel order running downward
+   * - west
+     - ``ing_*`` of channels 8 to 15
+     - M4
+     - 344
+     - level with ``u_group_hi``'s pins
+   * - west
+     - ``ing_slot``
+     - M4
+     - 16
+     - in the band, y 87.2 to 101.6 um
+   * - west
+     - ``scan_in[7:4]``, ``scan_out[7:4]``, ``scan_en``, ``test_mode``
+     - M4
+     - 10
+     - in the band, y 111.0 to 119.7 um
+   * - south
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - M5
+     - 8
+     - x 152.4 to 159.1 um
+   * - south
+     - ``core_rst_n``, ``core_clk``
+     - M5
+     - 2
+     - x 163.7 and 164.7 um, at the elbow
+   * - south
+     - ``xbar_valid``, ``xbar_input``, ``xbar_bp``
+     - M5
+     - 96
+     - x 169.7 to 215.3 um, each output's six pins together
+   * - notch south
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - M5
+     - 82
+     - y 124.2 um, x 167.7 to 214.3 um
+
+The north and east edges and the notch's west edge carry no signal pin.
+Signals route on M1 to M7, and M8 and M9 carry power alone.
+
+2. Power
+========
+
+2.1 Rails
+---------
+
+The block has the three supply pins given in the following table. Both
+supplies run at the same voltage, so no level shifter is needed. VSS is
+shared by both domains and joined in metal inside the block.
+
+=========  ========  =======================  ==============================
+Pin        Domain    Voltage                  Contents
+=========  ========  =======================  ==============================
+VDD        PD_AON    0.63 to 0.77 V, 0.7 V    the top and ``u_group_lo``
+VDD_SW     PD_HI     0.63 to 0.77 V, or off   ``u_group_hi``
+VSS        both      0 V                      every cell
+=========  ========  =======================  ==============================
+
+VDD_SW is switched off the die by the board, and the block holds no power
+switch and no retention. ``upf/guadalope_sch.upf`` describes both domains,
+the clamps and the two power states (all on, PD_HI off).
+
+2.2 Bump map
+------------
+
+The top's grid runs up to M9 and is fed from bumps on a 50 um pitch with
+16 um pads. The grid is aligned so that three columns and two rows of sites
+lie over ``u_group_hi``, VDD_SW and VSS in turn. The other sites alternate
+VDD and VSS. The chip's bump map must keep these sites, because the drop
+figures below count from them. The sites of run 11 are given in the following
+table.
+
+==========  ========  ========  ========  ========  ========
+y (um)      x 26.92   x 76.92   x 126.92  x 176.92  x 226.92
+==========  ========  ========  ========  ========  ========
+189.74      VDD_SW    VSS       VDD_SW
+139.74      VSS       VDD_SW    VSS
+89.74       VDD       VSS       VDD       VSS       VDD
+39.74       VSS       VDD       VSS       VDD       VSS
+==========  ========  ========  ========  ========  ========
+
+In the abstract each supply pin is the set of its own M9 straps under the
+pads of its sites, clipped to the pad (13 straps for VDD, 8 for VDD_SW and 21
+for VSS in run 11). The straps are 2 um wide on a 6 um pitch. The chip places
+its bump vias on these shapes. The abstract obstructs M1 to M9 over the whole
+L.
+
+2.3 Drop
+--------
+
+The static drop limit is 3% of each rail at 1.25 times full-load power, which
+is 2.4% at full load. The two levels' drops add, so the top's grid has 2.0%,
+counted from the bumps, and each group's own grid 0.4%, counted from its M6
+pins. The drop of the chip's bumps and package comes on top of this. Neither
+level meets its share yet, as the following table shows.
+
+==================  ========  ========  ========  =====
+Level               VDD       VDD_SW    VSS       Run
+==================  ========  ========  ========  =====
+top grid            2.007%    2.025%    2.889%    11
+group grid          0.60%     \-        0.62%     10
+==================  ========  ========  ========  =====
+
+3. Switched domain
 ==================
 
-Software drives the power-up and power-down sequences of the
-*Guadalope-SCH Specification*, section 11.2, through ``CTRL``, and the board
-switches VDD_SW. The chip must let software know that VDD_SW is up before it
-clears ``hi_reset``, and must not turn VDD_SW off before ``hi_reset`` is set.
+3.1 Control bits
+----------------
 
-On the eight-port part VDD_SW stays off and ``CTRL`` keeps its reset values
-(``hi_enable`` 0, ``hi_clamp`` 1, ``hi_reset`` 1), so no software action is
-needed. The ingress inputs of channels 8 to 15 are then tied to 0 at the chip
-level so that no pin floats.
+PD_HI is controlled by three bits of ``CTRL`` (address 0x004), given in the
+following table. Each is a core-clock register.
 
-4. Ingress channels and crossbar
-================================
+====  ==============  =====  ====================================================
+Bit   Field           Reset  Effect
+====  ==============  =====  ====================================================
+0     ``hi_enable``   0      inputs 8 to 15 join the matching, from the slot after
+                             the one whose cycle 7 holds the new value
+1     ``hi_clamp``    1      outputs of ``u_group_hi`` held at 0, from the cycle
+                             after the write
+2     ``hi_reset``    1      ``u_group_hi`` in reset, asserted from the cycle after
+                             the write and released through the group's own
+                             two-stage synchronizer
+====  ==============  =====  ====================================================
 
-The ingress channels must do the following (*Guadalope-SCH Interface*,
-section 2).
+3.2 Power-up
+------------
 
-* Hold each enqueue notice until it is accepted, and take the value of
-  ``ing_slot`` in the accepting cycle as the cell's arrival slot.
-* Take every dequeue command, which has no ready.
-* Answer every command with exactly one acknowledgment, in command order,
-  no later than two cycles after the command.
-* Report in that acknowledgment the queue's head among the cells whose
-  enqueue notices were accepted in earlier cycles, with ``ing_ack_head`` 0
-  when there is none.
-* Hold at most 2,097,151 cells in one queue.
-* Start empty after a core reset, and channels 8 to 15 after PD_HI powers up.
+Software powers PD_HI up through the register port as follows.
 
-The crossbar must use the input index of each output from cycle 1 of the
-slot after the match to cycle 0 of the slot after that, and raise
-``xbar_bp[j]`` in cycle 7 of a slot to keep output j out of the next match
-(*Guadalope-SCH Interface*, section 3).
+1. The board turns VDD_SW on, with ``hi_reset`` and ``hi_clamp`` at 1.
+2. Clear ``hi_reset``.
+3. Wait at least 16 core cycles, so that the group's reset synchronizer
+   releases and its cycle and slot copies load.
+4. Clear ``hi_clamp``.
+5. Set ``hi_enable``.
 
-5. Constraints by mode
+The chip must let software know that VDD_SW is up before step 2. After
+power-up every queue of inputs 8 to 15 is empty, and ingress channels 8 to
+15 must start empty too.
+
+3.3 Power-down
+--------------
+
+Software powers PD_HI down as follows.
+
+1. Clear ``hi_enable``.
+2. Wait at least two slots (16 core cycles) after the write completes, so that
+   no command of inputs 8 to 15 is in flight.
+3. Set ``hi_clamp``.
+4. Set ``hi_reset``.
+5. The board turns VDD_SW off.
+
+VDD_SW must not go off before step 4. On the eight-port part VDD_SW stays
+off and ``CTRL`` keeps its reset values, so no software action is needed.
+The ingress inputs of channels 8 to 15 are then tied to 0 at the chip level,
+because they drive into the unpowered group.
+
+3.4 Ports while clamped
+-----------------------
+
+The clamps are AND gates in PD_AON, written in the RTL, so the chip flow
+adds no isolation cell. They pass their input while ``hi_clamp`` is 0 or
+``test_mode`` is 1. While they are closed the ports behave as given in the
+following table.
+
+.. list-table:: Ports while PD_HI is clamped
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port
+     - Value
+   * - ``ing_enq_ready[15:8]``, ``ing_ack_ready[15:8]``
+     - 0, so no notice or acknowledgment of channels 8 to 15 is accepted, and
+       the channel keeps its offer
+   * - ``ing_enq_valid[15:8]``, ``ing_ack_valid[15:8]``
+     - gated to 0 before they reach ``u_group_hi``
+   * - ``ing_deq_valid[15:8]``, ``ing_deq_output[63:32]``, ``ing_deq_class[47:24]``
+     - 0
+   * - ``scan_out[7:6]``
+     - 0 in functional mode, open in test mode
+   * - ``xbar_valid``, ``xbar_input``
+     - inputs 8 to 15 are never matched, because their requests are clamped
+       and ``hi_enable`` is 0
+   * - ``BIST_STATUS`` bits 23 to 28
+     - read 0, and ``done`` ignores ``u_group_hi``
+
+``test_mode`` opens the clamps so that scan chains 6 and 7 can be unloaded on
+the sixteen-port part. On the eight-port part the tester masks those chains
+and every capture from PD_HI.
+
+4. Resets
+=========
+
+Every reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The resets are given in the
+following table.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Reset
+     - Source
+     - Released on
+     - Seen at the ports
+   * - core
+     - ``core_rst_n``
+     - ``core_clk``, in the top and in each group
+     - every ``ing_*_ready`` falls with the assertion, ``ing_deq_valid`` and
+       ``xbar_valid`` are 0 until the first match, ``reg_ack`` stays 0 until
+       the reset ends, and ``CTRL`` returns to its reset values
+   * - register
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - an open access is aborted and ``reg_ack`` falls with the assertion
+   * - hi group
+     - ``core_rst_n`` or ``CTRL.hi_reset``
+     - ``core_clk``, in ``u_group_hi``
+     - ``ing_enq_ready[15:8]`` and ``ing_ack_ready[15:8]`` are 0
+
+A reset is released at the second rising edge of its clock at which its pin
+is sampled high. The first cycle after a core reset is cycle 0 of slot 0,
+in which channels 0 to 7 accept transfers and ``ing_slot`` is 0. A core reset
+also puts ``u_group_hi`` back in reset behind a closed clamp, until software
+repeats the power-up sequence. A register access raised in the first cycle
+after a register reset is made normally. What each reset clears and keeps is
+given in the *Guadalope-SCH Specification*, section 12, and the outcome of a
+transfer that meets a reset in the *Guadalope-SCH Interface*, section 6.2.
+
+In ``shift`` mode ``test_mode`` bypasses the synchronizers, so the reset is
+the raw pin, and the tester holds it steady while it shifts.
+
+5. Clocks at the ports
 ======================
 
-The block is constrained in two modes, in ``constraints/guadalope_sch.func.sdc``
-and ``constraints/guadalope_sch.shift.sdc``, as given in the following table.
-Port delays count from the mean clock arrival at the port registers, and
-every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+``core_clk`` enters on the south edge at the elbow, and ``reg_clk`` on the
+notch's south edge with the register port. Each group block has its own
+tree, and the top's tree clocks the group pins early. Port budgets count from
+the mean clock arrival at the port registers, so the chip's clock to this
+block must arrive that much before the chip's own registers that face it.
+The arrivals measured by sign-off are given in the following table. Skew is
+the largest distance of a port register from the mean, against a limit of
+58.8 ps on ``core_clk`` in ``func``.
 
-.. list-table:: Constraints by mode
+.. list-table:: Clock arrival at the port registers
    :header-rows: 1
-   :widths: 14 34 30 22
+   :widths: 30 13 13 13 19 12
 
-   * - Mode
-     - Clocks
-     - Port delays
-     - Case
-   * - ``func``
-     - ``core_clk`` 1.176 ns, ``reg_clk`` 10 ns, asynchronous
-     - ``ing_`` 590 ps, ``xbar_`` 470 ps, ``reg_`` 4 ns
-     - ``test_mode`` 0, ``scan_en`` 0
-   * - ``shift``
-     - both 10 ns
-     - every port 4 ns
-     - ``test_mode`` 1, ``scan_en`` 1
+   * - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew SS/TT/FF (ps)
+     - Run
+   * - top's ``core_clk`` port registers (119)
+     - 502.1
+     - 370.1
+     - 296.1
+     - 16.1 / 9.8 / 7.2
+     - 11
+   * - register port on ``reg_clk`` (84)
+     - 81.5
+     - 60.0
+     - 48.1
+     - 6.4 / 5.1 / 4.3
+     - 11
+   * - group's port registers behind its own ``core_clk`` pin (1,034)
+     - 267.5
+     - 195.2
+     - 155.5
+     - 36.1 / 33.9 / 33.2
+     - 10
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. The two
-clocks are asynchronous. Paths between them pass only through the two-stage
-synchronizers and the register port's read-data crossing, and each keeps a
-maximum-delay bound rather than being cut. ``core_rst_n`` and ``reg_rst_n``
-are asynchronous inputs.
+Every ``core_clk`` port, the ingress channels included, is budgeted from the
+first row's mean. The ingress channels end on the group's port registers,
+whose own budget takes the top's port logic into account. In run 11 the group
+pins are clocked at 146.5 ps at SS, so those registers see ``core_clk`` about
+414 ps after the block's pin at SS. The skew over all of the top's own
+clock pins is 43.3 ps and the clock slew at TT 31.5 ps (run 11).
 
-6. Scan chains
+6. Port budgets
+===============
+
+The chip's share of each port path is given in the following table. It is
+the delay outside the block, counted from the mean clock arrival of
+section 5, with a minimum of 0. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Ports
+     - Clock
+     - Budget
+     - Note
+   * - ``ing_*``
+     - ``core_clk``
+     - 590 ps
+     - ``func``
+   * - ``xbar_*``
+     - ``core_clk``
+     - 470 ps
+     - ``func``
+   * - ``reg_*``, ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ns
+     - ``func``
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 588 ps
+     - ``func``, no transfer, chain 3 on ``reg_clk``
+   * - ``core_rst_n``
+     - none
+     - 1,176 ps
+     - maximum delay from the pin in ``func``, no hold check
+   * - every port
+     - chain's clock
+     - 4 ns
+     - ``shift``, both clocks at 10 ns
+
+``test_mode`` and ``scan_en`` are 0 in ``func`` and 1 in ``shift``. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps in both modes. The paths
+between the two clocks pass only through synchronizers and held words, and
+each keeps a maximum delay of one core period in ``func``.
+
+The SDC files source the sign-off command's ``sdc.tcl`` for the mean clock
+arrival (``at_mean_arrival``), so a timer that reads them needs that file, or
+a ``-reference_pin`` of its own on each port delay.
+
+7. Scan chains
 ==============
 
 The eight scan chains stay within one domain and one clock, as given in the
@@ -146,16 +427,123 @@ Chain    Level               Domain    Clock
 6, 7     ``u_group_hi``      PD_HI     ``core_clk``
 =======  ==================  ========  ============
 
-``test_mode`` opens the clamps, so chains 6 and 7 unload on the sixteen-port
-part. On the eight-port part the tester masks chains 6 and 7 and every
-capture that comes from PD_HI.
+8. Hand-off views
+=================
 
-7. IR drop
-==========
+8.1 Package
+-----------
 
-The block's static drop is at most 3% on each rail at 1.25 times full-load
-power, which is 2.4% at full load. The drops of the two levels add, so the
-top grid has 2.0% and the group's own grid 0.4%. Both figures count from the
-bumps over the block. The drop of the chip's bumps and package comes on top
-and is the chip's. The bump grid, with six sites over ``u_group_hi``, must be
-kept in the chip's bump map (*Guadalope-SCH Specification*, section 14.4).
+``make handoff`` writes the package into ``build/handoff`` (``HANDOFF_DIR``)
+from the final databases of ``make signoff``, the routed group's views and
+both levels' sign-off runs. It rebuilds nothing. It first checks that each
+database, each SDC and each group view that the top's sign-off run read is
+exactly the file that its sign-off run judged, and stops otherwise. The package holds
+one folder a level, named after it, and ``MANIFEST.txt`` lists every file with
+its size, sha256 and source, with the databases, the commit of the checkout
+and the verdicts of the sign-off runs. The group's folder holds the files that
+``signoff run signoff/guadalope_sch.toml -D views=DIR`` reads, so the top
+can be signed off on the package, which ``make handoff-verdict`` does.
+
+The views are given in the following table. Every Liberty view is written
+in an OpenROAD session with one corner loaded, from the ``func`` SDC, the
+routed database and the extracted parasitics, without the clock ports'
+driving cell.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 14 24 12 50
+
+   * - View
+     - Files
+     - Corners
+     - Made by, and checked by
+   * - GDS
+     - ``guadalope_sch.gds``, ``sch_input_group.gds``
+     -
+     - The flow's merge, with both group copies. Sign-off DRC ran on 105 of
+       the top's 525 windows and 36 of the group's 135 and passed, and LVS
+       passed on the group and failed on the top (runs 10, 11).
+       ``scripts/handoff_gds.py`` finds both copies in the top's GDS with the
+       group's own geometry, 177 cells and 497,010 placements alike, and 145
+       library cells written twice over with the same shapes (run 11).
+   * - LEF
+     - ``guadalope_sch.lef``, ``sch_input_group.lef``
+     -
+     - The top's is written by ``scripts/handoff_lef.tcl``, the group's by the
+       flow. Sign-off compared the group's with the abstract that the top was
+       built on and with the group's Liberty pins (run 11). Nothing checks the
+       top's.
+   * - Liberty
+     - ``guadalope_sch.{ss,tt,ff}.lib``, ``sch_input_group.{ss,tt,ff}.lib``
+     - SS, TT, FF
+     - The top's by ``scripts/handoff_liberty.tcl`` on sign-off's parasitics,
+       the group's by the flow on its own. The top was signed off on the
+       group's (run 11). Nothing checks the top's against its layout.
+   * - netlist
+     - ``guadalope_sch.v``, ``sch_input_group.v``
+     -
+     - The flow's final netlists. Sign-off equivalence and gate simulation
+       (24 of 24 runs) passed on both, as did the project's scan, clamp,
+       power-up and BIST simulations (run 11).
+   * - SPEF
+     - ``*.{ss,tt,ff}.spef``
+     - SS, TT, FF
+     - Sign-off's extraction, which its timing read. The kit has one set of
+       RC rules, so the three files of a level are the same.
+   * - SDC
+     - ``*.func.sdc``, ``*.shift.sdc``
+     - every corner
+     - The project's constraints. Sign-off's constraint checks passed on both
+       levels (runs 10, 11).
+   * - UPF
+     - ``guadalope_sch.upf``
+     -
+     - Written by hand. Sign-off does not judge it. The four-state clamp
+       simulation of the final netlist stands in (run 11).
+
+Figures that rest on the macros' views (``fakeram7_128x64``,
+``fakeregfile_64x64``) are estimates, because those views are typical only.
+
+8.2 State
+---------
+
+Neither level is signed off. Both sign-off runs (runs 10 and 11) ended
+SIGNOFF OPEN, with the items that stand in ``signoff/pending``. The top's run
+repeated on the package of run 11, with the group's views from the package,
+agreed with run 11 on 30 of its 34 checks. It differed on the outline goal
+(51,374 um2 against the 39,000 um2 locked since), on power and drop, which
+stop because the command refuses the locked negative macro power, and on the
+record, which then lacks the power figure. The open items that the chip sees
+are the following.
+
+* Setup at SS misses by 9.95 ps on nine endpoints of the matcher loop
+  (run 11).
+* The ``test_mode`` net is unbuffered and exceeds the slew limit on 698 pins
+  (run 11). It is static in both modes.
+* A top VDD strap on M6 shorts to VDD_SW at (147.880, 125.793) um (run 11).
+  LVS counts 564 n-wells of both groups without a tap, because it takes as
+  taps only the tap master that the top places, and the groups place
+  another. Every well of the merged layout holds a tap, and the top now
+  places the groups' tap master.
+* The drop of section 2.3 is over its share on every rail.
+* The group's clock slew at TT is 150.2 ps against 60 ps on one leaf
+  (run 10).
+
+9. Not checked
+==============
+
+The following has not been checked by any run.
+
+* The top's LEF and Liberty views against the layout. Sign-off reads the
+  database, not these views, and does not judge a block's Liberty against
+  its layout.
+* Timing across both levels at once. The project's flat timing reads -68.9 ps
+  of setup and -39.0 to -62.4 ps of hold and leaves 654 drivers without
+  parasitics (run 11), and the group's budgets are not compared with the
+  top's.
+* DRC outside the sampled windows, antennas (the kit has no rules) and device
+  extraction (ASAP7 has no LVS deck, so LVS traces metal and vias to the
+  cells' pins).
+* The UPF, the supply of each cell, and behaviour or leakage with PD_HI off,
+  beyond the four-state clamp simulation.
+* Any figure of the planned 216 x 180 um outline, which has not been built.

@@ -10,7 +10,8 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 SIGNOFF_TOP_VIEWS := $(abspath $(VIEWS_FINAL_DIR))
 signoff_flow = $(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 TOP_VIEWS=$(SIGNOFF_TOP_VIEWS)
 
-.PHONY: signoff signoff-group-build signoff-top-build signoff-group-run signoff-top-run signoff-scripts
+.PHONY: signoff signoff-group-build signoff-top-build signoff-group-run signoff-top-run signoff-scripts \
+  signoff-handoff
 
 signoff-group-build:
 	$(call ci_step,group-build,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 views-final-group)
@@ -28,6 +29,11 @@ signoff-top-run: signoff-top-build signoff-group-run
 	$(call ci_step,top-signoff,signoff run signoff/guadalope_sch.toml -D views=$(VIEWS_FINAL_DIR) \
 	  --out $(SIGNOFF_OUT)/guadalope_sch && $(call signoff_verdict,$(SIGNOFF_LOGS)/top-signoff.log,PASS))
 
+# The hand-off package is made from the signed-off databases, and the top's
+# sign-off on the package's views must give the same verdict.
+signoff-handoff: signoff-top-run
+	$(call ci_step,handoff,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 handoff handoff-verdict)
+
 # The project's own checks of what the command does not measure
 signoff-scripts: signoff-top-build
 	$(call ci_step,flat-timing,$(signoff_flow) flat-timing)
@@ -43,9 +49,9 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 CI_KEEP_GOING=1 CI_LOGS=$(SIGNOFF_LOGS) \
-	  signoff-group-run signoff-top-run signoff-scripts || status=1; \
+	  signoff-group-run signoff-top-run signoff-handoff signoff-scripts || status=1; \
 	echo; printf '%-18s %-8s %8s\n' step verdict seconds; \
-	for step in group-build top-build group-signoff top-signoff flat-timing ir-drop targets \
+	for step in group-build top-build group-signoff top-signoff handoff flat-timing ir-drop targets \
 	    scan-shift clamp power-up bist; do \
 	  if [ -f $(SIGNOFF_LOGS)/$$step.result ]; then \
 	    read name verdict seconds < $(SIGNOFF_LOGS)/$$step.result; \

@@ -229,33 +229,3 @@ scan-selftest:
 	done; \
 	if [ $$failures -ne 0 ]; then echo "SCAN SELFTEST FAIL ($$failures cases)"; exit 1; fi; \
 	echo "SCAN SELFTEST PASS"
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# Abstract, one timing model a corner in a session of its own, GDS, netlist,
-# the parasitics that sign-off extracts, constraints and power intent
-HANDOFF_DIR  ?= $(BUILD)/handoff
-TOP_SIGNOFF  ?= $(BUILD)/signoff/guadalope_sch
-TOP_HANDOFF_VIEW = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_PARASITICS=spef \
-  VIEW_SDC=constraints/guadalope_sch.func.sdc VIEW_SETRC=$(SETRC_TCL) \
-  timeout 3600 openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-
-.PHONY: handoff-top
-handoff-top: final-top kit-libs
-	mkdir -p $(HANDOFF_DIR)
-	VIEW_KIND=lef VIEW_LIBS='$(TOP_SS_LIBS)' VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef \
-	  VIEW_OUT=$(HANDOFF_DIR)/guadalope_sch.lef $(TOP_HANDOFF_VIEW) flow/sch_input_group/views.tcl
-	VIEW_KIND=lib VIEW_LIBS='$(TOP_SS_LIBS)' VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef \
-	  VIEW_OUT=$(HANDOFF_DIR)/guadalope_sch.ss.lib $(TOP_HANDOFF_VIEW) flow/sch_input_group/views.tcl
-	VIEW_KIND=lib VIEW_LIBS='$(TOP_FF_LIBS)' VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef \
-	  VIEW_OUT=$(HANDOFF_DIR)/guadalope_sch.ff.lib $(TOP_HANDOFF_VIEW) flow/sch_input_group/views.tcl
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/guadalope_sch.gds
-	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/guadalope_sch.v
-	cp $(BUILD)/signoff/sch_input_group/layout/final.v $(HANDOFF_DIR)/sch_input_group.v
-	for corner in SS TT FF; do \
-	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/guadalope_sch.$$corner.spef; \
-	  cp $(BUILD)/signoff/sch_input_group/parasitics/$$corner.spef $(HANDOFF_DIR)/sch_input_group.$$corner.spef; \
-	done
-	cp constraints/guadalope_sch.func.sdc constraints/guadalope_sch.shift.sdc upf/guadalope_sch.upf $(HANDOFF_DIR)
