@@ -105,6 +105,14 @@ set_output_delay {*}$register_outside -min 0    [get_ports {scan_out[3]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# CTRL.hi_reset reaches u_group_hi only at the asynchronous clears of the
+# group's two-stage reset synchroniser, through grp_rst_n, so the path gets
+# the group's own bound on that pin. Its removal check stays, and passed
+# with 110.3 ps at FF in run 11. The exception names the driver of the
+# group's reset net, a leaf pin both in the layout and in a flat read.
+set hi_group_reset [get_pins -of_objects [get_nets hi_group_rst_n] -filter "direction == output"]
+set_max_delay 588 -ignore_clock_latency -through $hi_group_reset
+
 # The request and done levels of the register port cross through two-stage
 # synchronisers, and the address, write data and read data are held stable
 # until the synchronised level arrives. Each direction is bounded to one core

@@ -28,6 +28,7 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
 
     set result {}
     set annotation {}
+    set drivers {missing {} partial {} unconnected {}}
     set status ""
     foreach line $lines {
       if {![string match FLAT-* $line]} continue
@@ -40,9 +41,11 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
         }
         set result [list $mode $corner $parasitics $setup_wns $setup_tns $setup_failing \
           $hold_wns $hold_tns $hold_failing $endpoints]
-      } elseif {[regexp {^FLAT-ANNOTATION (spef|none) unannotated (\d+) partial (\d+)$} \
-          $line -> kind missing partial]} {
-        set annotation [list $kind $missing $partial]
+      } elseif {[regexp {^FLAT-ANNOTATION (spef|none) unannotated (\d+) partial (\d+) unconnected (\d+)$} \
+          $line -> kind missing partial unconnected]} {
+        set annotation [list $kind $missing $partial $unconnected]
+      } elseif {[regexp {^FLAT-DRIVER (missing|partial|unconnected) (\S+)$} $line -> kind name]} {
+        dict lappend drivers $kind $name
       } elseif {[regexp {^FLAT-EXIT (\d+)$} $line -> status]} {
         continue
       } elseif {[regexp {^FLAT-CONSTRAINTS (\d+ .+)$} $line -> finding]} {
@@ -67,11 +70,23 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
       lappend failures "$session: no annotation line"
       continue
     }
-    lassign $annotation kind missing partial
+    lassign $annotation kind missing partial unconnected
+    set listed {}
+    foreach kind_listed {missing partial unconnected} { lappend listed [llength [dict get $drivers $kind_listed]] }
+    if {$listed ne [list $missing $partial $unconnected]} {
+      lappend failures "$session: drivers listed ([join $listed /]) differ from the counts ($missing/$partial/$unconnected)"
+    }
+    set bare [concat [dict get $drivers missing] [dict get $drivers partial]]
     if {$kind eq "none"} {
       lappend unannotated $session
-    } elseif {$missing > 0 || $partial > 0} {
-      lappend failures "$session: $missing unannotated and $partial partly annotated drivers"
+    } elseif {[llength $bare]} {
+      set shown [lrange $bare 0 3]
+      if {[llength $bare] > 4} { lappend shown ... }
+      lappend failures "$session: $missing unannotated and $partial partly annotated drivers\
+        ([join $shown {, }]), listed in $session.log"
+    }
+    if {$unconnected > 0} {
+      lappend notes "$session: $unconnected outputs on no net have no parasitics (such as [lindex [dict get $drivers unconnected] 0]), listed in $session.log"
     }
     lassign $result mode corner parasitics setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing endpoints
     if {$endpoints == 0} {
@@ -136,6 +151,46 @@ proc annotation {} {
     fail "unparsed annotation report: $text"
   }
   return [list $missing $partial]
+}
+
+# Each driver without parasitics, by kind: missing, partial, or unconnected for
+# an output on no net (the tree's load cells), which has no wire to extract.
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set drivers {missing {} partial {} unconnected {}}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) unannotated drivers\.?$} $line -> count(missing)]} {
+      set section missing
+      continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers\.?$} $line -> count(partial)]} {
+      set section partial
+      continue
+    }
+    # The partial list gives each driver's unannotated loads one level deeper.
+    if {$section eq "partial" && [regexp {^\s\s+\S} $line]} continue
+    if {$section eq "" || ![regexp {^\s(\S+)$} $line -> name]} { fail "unparsed annotation line: $line" }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} { fail "annotation report names $name, which is no single pin" }
+    if {$section eq "missing" && [$pins net] eq "NULL"} {
+      dict lappend drivers unconnected $name
+    } else {
+      dict lappend drivers $section $name
+    }
+  }
+  foreach section {missing partial} {
+    if {![info exists count($section)]} { fail "annotation report has no $section count" }
+  }
+  set listed [expr {[llength [dict get $drivers missing]] + [llength [dict get $drivers unconnected]]}]
+  if {$listed != $count(missing) || [llength [dict get $drivers partial]] != $count(partial)} {
+    fail "annotation report lists $listed of $count(missing) unannotated and\
+      [llength [dict get $drivers partial]] of $count(partial) partly annotated drivers"
+  }
+  return $drivers
 }
 
 # OpenSTA gives 1e30 for a check with no path.
@@ -297,13 +352,17 @@ foreach line [split $text "\n"] {
 # Result
 # ------------------------------------------------------------------------------
 
+# Every driver without parasitics is listed. Only outputs on no net pass.
+set drivers {missing {} partial {} unconnected {}}
 if {$parasitics eq "spef"} {
-  lassign [annotation] missing partial
-} else {
-  set missing 0
-  set partial 0
+  set drivers [unannotated_drivers]
 }
-puts "FLAT-ANNOTATION $parasitics unannotated $missing partial $partial"
+dict for {kind names} $drivers {
+  foreach name $names { puts "FLAT-DRIVER $kind $name" }
+}
+puts [format "FLAT-ANNOTATION %s unannotated %d partial %d unconnected %d" $parasitics \
+  [llength [dict get $drivers missing]] [llength [dict get $drivers partial]] \
+  [llength [dict get $drivers unconnected]]]
 
 set endpoints [sta::endpoint_count]
 puts [format "FLAT-RESULT %s %s %s setup %s %s %d hold %s %s %d endpoints %d" $mode $corner $parasitics \

@@ -67,29 +67,40 @@ flat-timing-dev:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_PARASITICS=none
 
 # Bad inputs, each in one functional session on the configured netlists: an
-# SDC tightened beyond the design, and a SPEF of no net of the design. Each
-# must fail in its own way, and the run on the committed SDC must not fail
-# that way. FLAT_BAD_CORNER=tt serves while the slow corner still fails.
-FLAT_BAD_CORNER ?= ss
-FLAT_BAD_DIR     = $(FLAT_DIR)/bad_input
-FLAT_BAD_SESSION = func_$(FLAT_BAD_CORNER)
-FLAT_FUNC_SDC    = constraints/guadalope_sch.func.sdc
-FLAT_FOREIGN     = FLAT_PARASITICS=spef FLAT_TOP_SPEF=tests/cases/flat_foreign.spef \
+# SDC tightened beyond the design, a SPEF of no net of the design, and a copy
+# of the group's SPEF without the net between the stages of its reset
+# synchroniser. Each must fail in its own way, and the run on the committed
+# inputs must not fail that way. FLAT_BAD_CORNER=tt serves while the slow
+# corner still fails.
+FLAT_BAD_CORNER  ?= ss
+FLAT_BAD_DIR      = $(FLAT_DIR)/bad_input
+FLAT_BAD_SESSION  = func_$(FLAT_BAD_CORNER)
+FLAT_FUNC_SDC     = constraints/guadalope_sch.func.sdc
+FLAT_FOREIGN      = FLAT_PARASITICS=spef FLAT_TOP_SPEF=tests/cases/flat_foreign.spef \
   FLAT_GROUP_SPEF=tests/cases/flat_foreign.spef
+FLAT_DROPPED_NET  = u_reset_sync/first
+FLAT_DROPPED_SPEF = $(FLAT_BAD_DIR)/dropped/sch_input_group.spef
+FLAT_UNANNOTATED  = ^FAIL $(FLAT_BAD_SESSION): [0-9]+ unannotated and [0-9]+ partly annotated drivers
 
 flat-timing-bad-input: kit-libs
 	rm -rf $(FLAT_BAD_DIR)
-	mkdir -p $(FLAT_BAD_DIR)/baseline $(FLAT_BAD_DIR)/tight $(FLAT_BAD_DIR)/foreign
+	mkdir -p $(FLAT_BAD_DIR)/baseline $(FLAT_BAD_DIR)/tight $(FLAT_BAD_DIR)/foreign $(FLAT_BAD_DIR)/dropped
+	tclsh tests/cases/flat_dropped_net.tcl $(call flat_corner_spef,$(FLAT_GROUP_SPEF),$(FLAT_BAD_CORNER)) \
+	  $(FLAT_DROPPED_SPEF) $(FLAT_DROPPED_NET)
 	$(call FLAT_RUN,func,$(FLAT_BAD_CORNER),$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/baseline/$(FLAT_BAD_SESSION).log)
 	$(call FLAT_RUN,func,$(FLAT_BAD_CORNER),tests/cases/flat_tight.sdc,$(FLAT_BAD_DIR)/tight/$(FLAT_BAD_SESSION).log)
 	$(call FLAT_RUN,func,$(FLAT_BAD_CORNER),$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/foreign/$(FLAT_BAD_SESSION).log,$(FLAT_FOREIGN))
+	$(call FLAT_RUN,func,$(FLAT_BAD_CORNER),$(FLAT_FUNC_SDC),$(FLAT_BAD_DIR)/dropped/$(FLAT_BAD_SESSION).log,FLAT_GROUP_SPEF=$(FLAT_DROPPED_SPEF))
 	tclsh scripts/flat_timing.tcl $(FLAT_BAD_DIR)/baseline $(FLAT_BAD_SESSION) > /dev/null || true
 	! tclsh scripts/flat_timing.tcl $(FLAT_BAD_DIR)/tight $(FLAT_BAD_SESSION)
 	! tclsh scripts/flat_timing.tcl $(FLAT_BAD_DIR)/foreign $(FLAT_BAD_SESSION)
+	! tclsh scripts/flat_timing.tcl $(FLAT_BAD_DIR)/dropped $(FLAT_BAD_SESSION)
 	! grep '^FAIL $(FLAT_BAD_SESSION): setup WNS' $(FLAT_BAD_DIR)/baseline/summary.txt
+	! grep -E '$(FLAT_UNANNOTATED)' $(FLAT_BAD_DIR)/baseline/summary.txt
 	grep '^FAIL $(FLAT_BAD_SESSION): setup WNS' $(FLAT_BAD_DIR)/tight/summary.txt
 	grep '^FAIL $(FLAT_BAD_SESSION): the SPEF of top annotated no driver' $(FLAT_BAD_DIR)/foreign/summary.txt
-	@echo "flat timing failed on both bad inputs as expected"
+	grep -E '$(FLAT_UNANNOTATED) \(u_group_(lo|hi)/u_reset_sync\\?/' $(FLAT_BAD_DIR)/dropped/summary.txt
+	@echo "flat timing failed on all three bad inputs as expected"
 
 # ------------------------------------------------------------------------------
 # Target checks
