@@ -1,5 +1,5 @@
 # ==============================================================================
-# matcher_region.tcl : placement region of the matcher
+# matcher_region.tcl : placement regions of the matcher and credit meters
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -73,6 +73,47 @@ odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $d
   [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
 set group [odb::dbGroup_create $region matcher]
 foreach inst $matcher_cells { $group addInst $inst }
+
+# ------------------------------------------------------------------------------
+# Credit meters
+# ------------------------------------------------------------------------------
+
+# Left free, the credit meters filled the band (run 13's first placement), and
+# the band's rows then took the tracks that the groups' request and grant
+# wires need on their way east. The meters get the east column below the
+# matcher instead, west of the rate table, where they also sit next to it.
+set meter_cells {}
+set meter_area  0.0
+foreach inst [$block getInsts] {
+  if {![string match u_credit_meter/* [$inst getName]]} { continue }
+  lappend meter_cells $inst
+  set box [$inst getBBox]
+  set meter_area [expr {$meter_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+if {[llength $meter_cells] == 0} {
+  utl::error FLW 923 "no cell of u_credit_meter found"
+}
+
+set ram_left [microns [[$block getCoreArea] xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set ram_left [expr {min($ram_left, [microns [[$inst getBBox] xMin]])}]
+  }
+}
+set meter_right  [expr {$core_left + floor(($ram_left - 1.08 - $core_left) / 0.054) * 0.054}]
+set meter_top    [expr {$core_bottom + floor(($bottom - 1.08 - $core_bottom) / 0.27) * 0.27}]
+set meter_box    [list $left $core_bottom $meter_right $meter_top]
+set meter_space  [expr {($meter_right - $left) * ($meter_top - $core_bottom)}]
+if {$meter_area / $meter_space > $matcher_fill} {
+  utl::error FLW 924 [format "the credit meters need %.0f um2 at %.0f%%, the column below the matcher has %.0f um2" \
+    $meter_area [expr {100 * $matcher_fill}] $meter_space]
+}
+set meter_region [odb::dbRegion_create $block meters]
+odb::dbBox_create $meter_region {*}[lmap value $meter_box {expr {round($value * $dbu)}}]
+set meter_group [odb::dbGroup_create $meter_region meters]
+foreach inst $meter_cells { $meter_group addInst $inst }
+utl::info FLW 925 [format "meter region: %.0f um2 of cells in %.0f um2 from (%.2f %.2f) to (%.2f %.2f) um" \
+  $meter_area $meter_space {*}$meter_box]
 
 # The global placer takes a region's free area as its bounding box less every
 # placement blockage in the core, wherever it lies, so the notch alone (5,660
