@@ -26,6 +26,9 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 10     sch_input_group     sign-off         +3.1       0.0         +1.7     0         0      6,227
 11     guadalope_sch       sign-off         -10.0      -29.3       +0.8     0         0      4,136 (top)
 12     sch_input_group     clock ECO        -3.2       -9.0        -4.8     0         0      \-
+13     sch_input_group     global route     +10.2      0.0         +6.0     0         \-     6,242
+13     guadalope_sch       clock tree       0.0        0.0         +6.1     \-        \-     4,136 (top)
+13     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -33,6 +36,12 @@ Run 11 times the routed top on the routed group's views: setup and hold are
 those of its sign-off run, and its area is the top's placed cell area that
 the target check reads. Run 12 is an ECO trial on a copy of the
 routed group, timed by an extraction of its own.
+Run 13 builds both levels on the 39,000 um2 outline. Its group row gives
+the global route with the group's own parasitics estimated from the route,
+and its area is the group's cells and macros that the target check reads.
+Its first top placement reached the clock tree (placement parasitics, the
+group's views of its global route) and a global route that did not
+converge; the second placement guides the credit meters out of the band.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -12,29 +12,36 @@ can be sold from the same die.
 
 <img src="runs/guadalope_sch_route.png" alt="Routed top level" width="460">
 
-The picture shows the routed top level of run 11 on M3 to M5: the two copies
-of `sch_input_group` (`u_group_hi` above, `u_group_lo` mirrored below), the
-40 um matcher band between them, the matcher and credit meters in the east
-column, the rate table in its southeast corner and the empty northeast notch
-left to the configuration and telemetry block. `runs/guadalope_sch_place.png`
-shows the placed top of run 09 with its bump pads, and
-`runs/sch_input_group_route.png` the routed group.
+The picture shows the routed top level of run 11 on M3 to M5, on the
+outline before the 39,000 um2 limit: the two copies of `sch_input_group`
+(`u_group_hi` above, `u_group_lo` mirrored below), the matcher band between
+them, the matcher and credit meters in the east column, the rate table in its
+southeast corner and the empty northeast notch left to the configuration and
+telemetry block. `runs/guadalope_sch_place.png` shows the top of run 13
+placed on the 216.0 x 179.82 um outline, and
+`runs/sch_input_group_route.png` the routed group of run 07.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and both
-have had a whole sign-off run in the modes `func` and `shift`, each giving
-SIGNOFF OPEN with every miss in `signoff/pending`. The group
-`sch_input_group` passes 25 checks, among them timing at every corner, DRC,
-LVS, equivalence and gate simulation, and leaves clock slew, the drop and the
-mutants open. The top `guadalope_sch` (run 11) passes 23 checks, among them
-the bench, gate simulation, equivalence, crossings, clocks, constraints and
-DRC, and leaves open a matcher path 9.95 ps short at SS, the unbuffered
-`test_mode` net, one VDD/VDD_SW short on M6 at the high group's edge,
-n-wells without a tap inside the merged group layout, the drop, and the
-group's own open items. The RTL was frozen at commit `5785223`, and the one
-later change (commit `8d9df6e`, the matcher's start and free-column
-registers) answers run 09's report lines.
+The design is **not signed off**. Release 1.0 has not been made.
+
+The outline is now held to 39,000 um2 (specification, section 14.8). Run 13
+rebuilt the group on its new 137.4 x 73.4 um block and placed the top on the
+216.0 x 179.82 um box with a designed clock tree, SLVT on the matcher loop and
+buffered `test_mode` and `scan_en` trees. The group passed global routing
+with no overflow; the top's first global route did not converge, because the
+credit meters filled the band, and a second placement guides them into the
+east column (`runs/13-outline-39000.rst` gives how far each level got).
+
+The last whole sign-off runs are those of the earlier outline: the group of
+run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
+23 checks passed). With the limits now locked, neither level's power and
+drop checks can run, because `signoff` rejects a negative `power.macro_mw`,
+which the locked limits use to count each macro at the specification's
+figure. Those four checks stand as `tool:` rows in `signoff/pending`, and the
+project's own drop check (`make ir-drop`) stands in for them. The RTL was
+frozen at commit `5785223`, and the one later change (commit `8d9df6e`, the
+matcher's start and free-column registers) answers run 09's report lines.
 
 ## Targets and results
 
