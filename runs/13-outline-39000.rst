@@ -96,9 +96,53 @@ after global placement (``flow/guadalope_sch/matcher_region.tcl``)::
 
    [INFO FLW-0925] meter region: 1386 um2 of cells in 2772 um2 from (143.91 1.08) to (197.10 53.19) um
 
-5 Not done
+5 Top, second placement
+=======================
+
+With the meters guided into the column, the band held only 318 um2 of cells
+after placement (7.5% of its rows, against 1,417 um2 before), and the east
+column 49.0%. The Vt plan swapped 7,839 loop cells, and repair after
+placement ended at +0.11 ps. After the tree the matcher's flip-flops lay at
+411.9 ps mean at SS (406.2 to 415.5 ps) and the group pins at 142.1 and 129.1
+ps, but setup ended at -30.7 ps (TNS -3,922.9 ps) in the meters'
+``bucket_level`` registers, which now lie 100 to 150 um from the groups'
+choice and credit pins on the band edges. Hold was +5.9 ps with 117 hold
+buffers.
+
+Global routing again ran into extra iterations and was stopped after 15. The
+following table compares the overflow of both placements after the 15th
+extra iteration (``congestion-15.rpt``), in gcells and overflow.
+
+=======================  ===================  ===================
+Region and direction     First placement      Second placement
+=======================  ===================  ===================
+band, horizontal         3,083 / 7,177        1,920 / 6,486
+``u_group_hi``, both     4,242 / 5,475        2,020 / 19,382
+``u_group_lo``, both     5,122 / 7,650        5,408 / 9,447
+east column, both        0 / 0                751 / 1,246
+total overflow           20,400               37,061
+=======================  ===================  ===================
+
+Emptying the band did not make room: the meters' own nets to the groups'
+pins now cross it and spill over the blocks. Both groups' request, grant,
+choice and credit pins (about 1,270 nets in all) lie on the band edges of one
+block, mirrored, so every one of them crosses the band's east end. The run-11
+band of 40.5 um routed after 13 extra iterations with the same pins. A block
+of 69.12 um at 68% planned utilization would leave a band of 39.4 um in the
+same box, and is the next trial. Group pins on the east edge cannot help with
+one block, because ``u_group_hi``'s east edge faces the notch.
+
+The top's SLVT share after the tree was 33.7% of its cells (10.4% over both
+levels), above the 7,839 cells of the plan, because repair after the tree
+also swapped cells to SLVT.
+
+6 Not done
 ==========
 
-The group's detailed routing, its final stage and sign-off, and the top's
-second placement are given in section 6 as far as they were reached. No
-sign-off of either level has read a database of this run.
+
+The group's detailed routing was still running when these lines were
+written: 16,794 violations after its first pass, 2,768 after the second,
+2,230 after the third and 1,236 at 70% of the fourth. Its final stage and
+sign-off, the top's detailed routing and every own check on this run's
+netlists were not reached. No sign-off of either level has read a database
+of this run.

@@ -29,6 +29,8 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 13     sch_input_group     global route     +10.2      0.0         +6.0     0         \-     6,242
 13     guadalope_sch       clock tree       0.0        0.0         +6.1     \-        \-     4,136 (top)
 13     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+13b    guadalope_sch       clock tree       -30.7      -3,922.9    +5.9     \-        \-     4,156 (top)
+13b    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -41,7 +43,8 @@ the global route with the group's own parasitics estimated from the route,
 and its area is the group's cells and macros that the target check reads.
 Its first top placement reached the clock tree (placement parasitics, the
 group's views of its global route) and a global route that did not
-converge; the second placement guides the credit meters out of the band.
+converge. Run 13b is the second placement, with the credit meters guided out
+of the band, whose global route did not converge either.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

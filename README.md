@@ -17,7 +17,7 @@ outline before the 39,000 um2 limit: the two copies of `sch_input_group`
 (`u_group_hi` above, `u_group_lo` mirrored below), the matcher band between
 them, the matcher and credit meters in the east column, the rate table in its
 southeast corner and the empty northeast notch left to the configuration and
-telemetry block. `runs/guadalope_sch_place.png` shows the top of run 13
+telemetry block. `runs/guadalope_sch_place.png` shows the top of run 13b
 placed on the 216.0 x 179.82 um outline, and
 `runs/sch_input_group_route.png` the routed group of run 07.
 
@@ -26,12 +26,14 @@ placed on the 216.0 x 179.82 um outline, and
 The design is **not signed off**. Release 1.0 has not been made.
 
 The outline is now held to 39,000 um2 (specification, section 14.8). Run 13
-rebuilt the group on its new 137.4 x 73.4 um block and placed the top on the
-216.0 x 179.82 um box with a designed clock tree, SLVT on the matcher loop and
-buffered `test_mode` and `scan_en` trees. The group passed global routing
-with no overflow; the top's first global route did not converge, because the
-credit meters filled the band, and a second placement guides them into the
-east column (`runs/13-outline-39000.rst` gives how far each level got).
+rebuilt the group on its new 137.4 x 73.4 um block at 65% and placed the top
+on the 216.0 x 179.82 um box with a designed clock tree, SLVT on the matcher
+loop and buffered `test_mode` and `scan_en` trees. The group passed global
+routing with no overflow and was in detailed routing at the end of the
+session. The top's global route did not converge in either placement (runs
+13 and 13b): the band between the groups, 30.8 um in this box, is too narrow
+for the 1,270 nets that both groups' band edges send east, and a taller band
+needs a denser group block (`runs/13-outline-39000.rst`).
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
@@ -46,30 +48,32 @@ matcher's start and free-column registers) answers run 09's report lines.
 ## Targets and results
 
 The following table compares the targets of the specification with what has
-been measured. Runs are numbered as in `runs/README.rst`. Timing is at SS
-(0.63 V, 100 C) for setup and FF for hold, with 5% derates and the SDC's
-uncertainty. Figures of the top come from its routed database (run 11), timed
-on the routed group's views.
+been measured. Runs are numbered as in `runs/README.rst`, and the commit is
+the one with which the run's record first landed. Timing is at SS (0.63 V, 100 C)
+for setup and FF for hold, with 5% derates and the SDC's uncertainty. The
+routed and signed-off figures are those of runs 10 and 11 on the earlier
+outline. Run 13 has not been routed at the top, so its figures come from
+placement, the clock tree and global routing (estimates).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off); top -9.95 ps on 9 matcher endpoints (sign-off, open); flat -68.9 ps (open) | 10, 11 |
-| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); flat -39.0 ps at the high group's reset input (open) | 10, 11 |
-| Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 |
-| Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 |
-| Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 |
-| Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5 | 248.4 x 206.8 um (1.20:1), notch 82.8 x 82.7 um | 11 |
-| Utilization | 50% | 55.9% in each group; 38.4% over the L (open) | 11 |
-| Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from 16 bump sites | 07, 11 |
-| SLVT share | at most 35% of cells | 0.3% over both levels (routed) | 11 |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | group 0.60% VDD, 0.62% VSS; top 2.007% VDD, 2.025% VDD_SW, 2.889% VSS (sign-off, open) | 10, 11 |
-| DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and untapped wells (open) | 10, 11 |
-| Size | about 48,000 placed cells | 33,798 placed in the group, 28,801 in the top, 96,397 in all | 10, 11 |
-| Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 83% and 85% (open) | CI, 11 |
-| Gate simulation | every run on both netlists | group 24 of 24, top 24 of 24 | 10, 11 |
-| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of both levels | 11 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +10.2 ps at global route (run 13); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), 0.0 and -30.7 ps after the tree (runs 13, 13b); flat -68.9 ps (run 11) | 10, 11, 13 | 7be58a5, 43959c1, 2938f17 |
+| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); +6.0 and +5.9 ps (run 13, global route and tree); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 13 | 7be58a5, 43959c1, 2938f17 |
+| Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
+| Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
+| Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
+| Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um | 13 | 2938f17 |
+| Utilization | 50% | 50.6% over the L, group block 64.8%, east column 49.0% (run 13b at the tree, group at global route) | 13 | 2938f17 |
+| Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
+| SLVT share | at most 35% of cells | 10.4% over both levels, 33.7% of the top's cells (run 13b after the tree) | 13 | 2938f17 |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
+| DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11 | 7be58a5, 43959c1 |
+| Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
+| Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 83% and 85% (open; every survivor changes only values that the interface leaves free) | CI | 980801b |
+| Gate simulation | every run on both netlists | group 24 of 24, top 24 of 24 | 10, 11 | 7be58a5, 43959c1 |
+| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of runs 10 and 11 | 11 | 43959c1 |
 
 ## Building
 
@@ -85,7 +89,11 @@ It runs the function checks of both configurations (`signoff run --only
 lock,design,bench,coverage,mutants`), the flow of `sch_input_group` through
 global placement with its constraint, macro and supply checks, the early
 sign-off of both levels, the floorplan check (`scripts/check_floorplan.tcl`)
-and the self-test of the top's scan hooks.
+on the placed group and on the top's floorplan stage, and the self-test of
+the top's scan hooks. The top's floorplan stage and its check run beside the
+early check of the top's netlist and do not lengthen the landing check; the
+top's own chains are stitched at placement, which CI does not reach, so the
+check reports them as not judged.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 on each and then the project's own checks, and prints one line a step. It
@@ -101,6 +109,9 @@ given in the following table.
 | `make flat-timing` | both levels timed flat, every corner and mode |
 | `make check-targets` | utilization over the L and per region, SLVT share, routing layers |
 | `make sim-scan`, `sim-clamp`, `sim-powerup`, `sim-bist` | the final netlist's scan shift, four-state clamp, power-up and BIST simulations |
+| `make ir-drop` | the drop of both levels with every macro at the specification's power, which stands in for the sign-off's drop check |
+| `make power-sources`, `check-power-sources` | the sign-off's feed points written from the floorplan's bump map into `signoff/guadalope_sch.sources.toml`, and compared with it |
+| `make handoff`, `handoff-verdict` | the hand-off package of both levels from the signed-off databases, and the top's sign-off on the package's views |
 | `make signoff` | all of the above and both sign-off runs |
 | `make ci` | the landing check |
 
@@ -125,32 +136,35 @@ to a cache folder.
 
 ## Open items
 
-- Top setup at SS misses by 9.95 ps on nine matcher endpoints after
-  extraction. The ECO stage `eco-top` repairs it before routing, but its
-  reroute of the first trial failed (517,424 violations in the router's
-  first pass, run 11), so the final stage takes the router's database.
-- `test_mode` reaches every clock gate's test enable without a buffer (698
-  pins over the slew limit). The flow holds it by case analysis, so the next
-  placement must buffer its net.
-- A top VDD strap on M6 enters `u_group_hi`'s outline by 0.8 um and shorts to
-  VDD_SW. The top's grid must keep its straps out of the block.
-- LVS finds 564 n-wells without a tap, all at x = 76.92 um inside both groups,
-  whose own LVS run finds none.
-- Drop at the top: 2.007% VDD, 2.025% VDD_SW and 2.889% VSS against 2%.
-  In the group, 0.60% and 0.62% against 0.4%, where a denser grid is the fix.
-- Flat timing over both levels reads -68.9 ps from the slot timer into the
-  groups' head register files and -39.0 to -62.4 ps of hold into the high
-  group's reset synchronizer, and 654 drivers without parasitics. The group's
-  own exception on its reset input is not in the top's SDC.
-- Group clock slew at TT (150.2 ps against 60 ps on one leaf). The clock ECO
-  now routes clean (run 12) but costs 3.2 ps of setup and 4.8 ps of hold, so
-  the final stage does not take it.
-- Group mutants 25 of 30 against 26; the five survivors change no port of
-  the top under its cycle schedule.
-- Utilization over the L is below the 50% target, because the band and the
-  1.2:1 box are set by the group block.
-- The design is about 97,000 placed cells against the specification's first estimate of 48,000.
-  `sch_occupancy` is half of each group.
+- The top does not route globally on the 39,000 um2 outline (runs 13 and
+  13b). The next trial is a group block of 69.12 um at 68%, which leaves a
+  band of 39.4 um, as wide as the band of run 11 that routed.
+- `signoff` rejects the locked negative macro power, so power and drop do not
+  run at either level (`tool:` rows). The own drop check reads 0.443% and
+  0.441% in the group against 0.4% (run 10's database), and M5 straps at
+  2.7 um gave 0.27% on a copy; the top passes with the corrected power.
+- Group mutants 25 of 30 against 26. Every survivor changes only values that
+  the interface leaves free (*Guadalope-SCH Interface*, section 7).
+- Flat timing (run 11): -68.9 ps from the slot timer into the groups' head
+  register files. The group's timing view carries no derates and no input
+  slew, so the top's sign-off read +17.2 ps on the same path, and the
+  group's 210 ps budget on `top_match_*` is short of the 457 to 702 ps that
+  the top delivers. The group's budgets and the top's buffering of those nets
+  are the next change. The 19 hold misses are the crossbar backpressure
+  inputs timed from the mean of both levels' registers, +1.3 ps against the
+  top's own mean, which its sign-off uses.
+- Top setup of run 11 (-9.95 ps), its `test_mode` net, its M6 strap short and
+  the tap count of its merged groups are fixed in the flow (designed clock
+  tree, SLVT on the matcher loop, test trees, strap cut-back, the groups' tap
+  master) but no routed top has shown it yet.
+- Group clock slew at TT (150.2 ps, run 10): the macro pairs now have their
+  own buffers at the leaves' level, which the routed group of run 13 is to
+  show. The clock ECO stage `eco-group` is not taken by the final stage.
 - The bench holds `test_mode` high for the first cycles of the power-on
-  reset, so that the switched group's reset reaches its flip-flops from an
-  all-ones start.
+  reset. With `+board_reset` (test_mode low, as on the board) the power-on
+  run passes from zero and all-ones starts, but 5 of 30 random starts stop on
+  a group assertion at the first edge, because the simulated reset
+  synchronizer starts at its power-on value.
+- The design is about 97,000 placed cells against the specification's first
+  estimate of 48,000; `sch_occupancy` is half of each group.
+- `make signoff` has not yet been run as one invocation from a clean checkout.
