@@ -41,7 +41,7 @@ overflow                        \-         \-        0
 ==============================  =========  ========  ==============
 
 Detailed routing started from 16,794 violations after its first pass (14,418
-in run 07 on the 55% block) and 2,768 after the second.
+in run 07 on the 55% block) and was at 13 after its sixth (section 6).
 
 3 Top, first placement
 ======================
@@ -141,8 +141,10 @@ also swapped cells to SLVT.
 
 
 The group's detailed routing was still running when these lines were
-written: 16,794 violations after its first pass, 2,768 after the second,
-2,230 after the third and 1,236 at 70% of the fourth. Its final stage and
+written, after 2 h 45 min at eight threads on the shared machine: 16,794
+violations after its first pass, then 2,768, 2,230, 70, 21 and 13 after the
+sixth (run 07's block had 14,418, 2,273, 1,664 and 62 after its first
+four). Its final stage and
 sign-off, the top's detailed routing and every own check on this run's
 netlists were not reached. No sign-off of either level has read a database
 of this run.

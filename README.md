@@ -29,8 +29,8 @@ The outline is now held to 39,000 um2 (specification, section 14.8). Run 13
 rebuilt the group on its new 137.4 x 73.4 um block at 65% and placed the top
 on the 216.0 x 179.82 um box with a designed clock tree, SLVT on the matcher
 loop and buffered `test_mode` and `scan_en` trees. The group passed global
-routing with no overflow and was in detailed routing at the end of the
-session. The top's global route did not converge in either placement (runs
+routing with no overflow, and its detailed routing was down to 13
+violations after six passes when this record was written. The top's global route did not converge in either placement (runs
 13 and 13b): the band between the groups, 30.8 um in this box, is too narrow
 for the 1,270 nets that both groups' band edges send east, and a taller band
 needs a denser group block (`runs/13-outline-39000.rst`).
