@@ -251,6 +251,35 @@ do-views-group: kit-libs
 	VIEW_KIND=lib VIEW_LIBS='$(GROUP_TT_LIBS)' VIEW_OUT=$(VIEWS_DIR)/sch_input_group.tt.lib \
 	  $(GROUP_VIEW) -log $(GROUP_REPORTS)/views_tt.log flow/sch_input_group/views.tcl
 
+# Timing views of the group's global route, for the top's clock tree and
+# global route while the group is still in detailed routing. The abstract
+# stays the placement one, whose pins and obstructions are the same. Each
+# corner is written in a session of its own.
+VIEWS_GRT_DIR ?= $(BUILD)/views_grt
+GROUP_GRT_VIEW = VIEW_ODB=$(GROUP_RESULTS)/5_1_grt.odb VIEW_PARASITICS=global_routing \
+  VIEW_SDC=$(GROUP_SDC) VIEW_SETRC=$(SETRC_TCL) timeout 1800 openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: views-grt-group do-views-grt-group
+views-grt-group: global-route-group views-group
+	$(call stage,$(GROUP_STAMPS)/views_grt,$(GROUP_STAMPS)/global_route $(GROUP_STAMPS)/views flow/sch_input_group/views.tcl,,$(VIEWS_GRT_DIR)/sch_input_group.tt.lib,do-views-grt-group)
+
+do-views-grt-group: kit-libs
+	mkdir -p $(VIEWS_GRT_DIR)
+	cp $(VIEWS_DIR)/sch_input_group.lef $(VIEWS_GRT_DIR)/sch_input_group.lef
+	VIEW_KIND=lib VIEW_LIBS='$(GROUP_SS_LIBS)' VIEW_OUT=$(VIEWS_GRT_DIR)/sch_input_group.ss.lib \
+	  $(GROUP_GRT_VIEW) -log $(GROUP_REPORTS)/views_grt_ss.log flow/sch_input_group/views.tcl
+	VIEW_KIND=lib VIEW_LIBS='$(GROUP_FF_LIBS)' VIEW_OUT=$(VIEWS_GRT_DIR)/sch_input_group.ff.lib \
+	  $(GROUP_GRT_VIEW) -log $(GROUP_REPORTS)/views_grt_ff.log flow/sch_input_group/views.tcl
+	VIEW_KIND=lib VIEW_LIBS='$(GROUP_TT_LIBS)' VIEW_OUT=$(VIEWS_GRT_DIR)/sch_input_group.tt.lib \
+	  $(GROUP_GRT_VIEW) -log $(GROUP_REPORTS)/views_grt_tt.log flow/sch_input_group/views.tcl
+
+# Mean clock latency behind the group's clock port, which the top's tree
+# takes as ::group_internal_latency
+.PHONY: group-latency
+group-latency: kit-libs
+	LATENCY_LIBS='$(GROUP_SS_LIBS)' LATENCY_ODB=$(GROUP_RESULTS)/5_1_grt.odb LATENCY_SDC=$(GROUP_SDC) \
+	  LATENCY_SETRC=$(SETRC_TCL) timeout 1200 openroad -no_init -no_splash -exit -threads 1 scripts/group_latency.tcl
+
 # Hand-off views of the routed group: abstract, GDS, netlist and one timing
 # model a corner, each corner in a session of its own so that no corner's
 # delays leak into another's view.

@@ -42,6 +42,15 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
+# The group's timing view folds the group's own paths behind each input into
+# one setup value, which the derates above do not reach. Against flat timing
+# of run 11, the view missed about 44 ps of derate on the grant path. So the
+# group's setup values carry the late derate here. Read flat, the group has
+# no timing view and its cells take the derates above.
+if {[llength [get_lib_cells -quiet */sch_input_group]]} {
+  set_timing_derate -late -cell_check 1.05 [get_lib_cells */sch_input_group]
+}
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

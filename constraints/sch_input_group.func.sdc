@@ -73,11 +73,17 @@ set_output_delay {*}$core -max 588 [get_ports {grp_avail* grp_choice* grp_bist*}
 set_output_delay {*}$core -min 0   [get_ports {grp_avail* grp_choice* grp_bist*}]
 
 # Grant path. The match register drives the head macro address through the
-# top without a register, so the top keeps only its clock-to-output (80 ps at
-# SS) and about 60 um of buffered wire (two BUFx4, 115 ps), 205 ps with the late
-# derate. The group gets the rest of the period up to the macro's setup.
-set_input_delay {*}$core -max 210 [get_ports top_match_*]
-set_input_delay {*}$core -min 0   [get_ports top_match_*]
+# top's matcher logic without another register. In run 11's flat timing at SS
+# the top delivered the grant outputs 457 ps and the grant valids 702 ps after
+# the clock reaches the group's registers, against the 210 ps that this budget
+# held before, so the group filled the rest of the period with hold buffers
+# and the flat path missed by 68.9 ps. The budgets now hold what the top
+# delivers with about 20 ps to spare, and the earliest arrival is the match
+# register's clock-to-output and one gate (100 ps at FF), which the macro's
+# 50 ps hold needs no buffers against.
+set_input_delay {*}$core -max 480 [get_ports top_match_output*]
+set_input_delay {*}$core -max 725 [get_ports top_match_valid*]
+set_input_delay {*}$core -min 100 [get_ports top_match_*]
 
 # ------------------------------------------------------------------------------
 # Scan and reset

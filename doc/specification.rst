@@ -357,8 +357,12 @@ listed in the following table.
 Every group port is registered inside the group, except ``top_match_valid``
 and ``top_match_output``. These two drive the address of the first head read
 straight from the matcher's match register, because the six-cycle budget of
-section 4.6 leaves no cycle for a port register. On every other crossing the
-top and the group each get half a period.
+section 4.6 leaves no cycle for a port register. Their budgets are what the
+top's matcher logic delivers, counted from the mean clock arrival at the
+group's registers: at most 480 ps on ``top_match_output`` and 725 ps on
+``top_match_valid`` (457 and 702 ps in run 11's flat timing at SS), and at
+least 100 ps, the match register's clock-to-output and one gate at FF. On
+every other crossing the top and the group each get half a period.
 
 3.4 Connection of the two groups
 --------------------------------
@@ -1160,9 +1164,10 @@ The box is 216.0 x 179.82 um (1.20:1, 38,841 um2), with the notch's corner
 at (144.0, 108.0) um, so the notch is 72.0 x 71.82 um. The west leg is 144 um
 wide and holds a 1.08 um margin, the 4.32 um west strip and one group block
 137.376 um wide, which leaves 0.14 um to the notch's core edge. The block's
-height follows from its contents at 65% planned utilization, in steps of
-4.32 um, and is 73.44 um. The two blocks leave the band 30.78 um of the
-177.66 um core height.
+height follows from its contents at 69% utilization, in steps of 4.32 um, and
+is 69.12 um (68.2% planned). The two blocks leave the band 39.42 um of the
+177.66 um core height, and ``u_group_hi`` lies wholly north of the notch's
+lower edge.
 
 The following table gives the regions and their planned use. The band and
 the east column are the top's rows.
@@ -1176,54 +1181,60 @@ the east column are the top's rows.
      - Contents
      - Planned use
    * - ``u_group_hi``
-     - x 5.40 to 142.78, y 105.30 to 178.74
+     - x 5.40 to 142.78, y 109.62 to 178.74
      - one block, R0
-     - 64% of its core
+     - 68% of its core
    * - ``u_group_lo``
-     - x 5.40 to 142.78, y 1.08 to 74.52
+     - x 5.40 to 142.78, y 1.08 to 70.20
      - the same block, MX
-     - 64% of its core
+     - 68% of its core
    * - matcher band
-     - x 5.40 to 142.78, y 74.52 to 105.30
-     - matcher wiring and clamps
-     - with the east column
+     - x 5.40 to 142.78, y 70.20 to 109.62
+     - credit meters west of the band's last 40 um, clamps, the groups'
+       wiring
+     - about a third of its rows
    * - east column
      - x 142.78 to 214.92, y 1.08 to 106.92
-     - matcher, meters, rate table, slot timer, CSR, register port,
-       crossbar registers
-     - 33% of the top's rows together with the band and strip, about 50%
-       of the column alone
+     - matcher, rate table, slot timer, CSR, register port, crossbar
+       registers
+     - about a third of its rows
    * - west strip
      - x 1.08 to 5.40
      - ingress port buffers, clamps of channels 8 to 15 on VDD
      -
 
-Over the L core of 32,820 um2 the planned contents (2 x 6,175 um2 of the
-group's sizing estimate and 3,439 um2 of the top's) use 48%, and the routed
-contents of runs 10 and 11 (16,714 um2) would use 50.9%. The target check
-holds the L to 50 to 55%, each group block to 58 to 68% of its core and the
-east column to 40 to 60%. The band and the west strip are sized by the wires
-and port buffers that they carry and are not judged.
+The target check holds the L to 50 to 55%, each group block to 62 to 72% of
+its core (planned 68%, with repair and hold buffers still to come at
+placement), and the east column and the band to 25 to 60% each. The west
+strip is sized by its port buffers and is not judged.
 
 The band carries every group signal other than the ingress channels, about
-540 pins on each block's band edge, east to the matcher at the band's east
-end. At the 46 tracks per um that M2, M4 and M6 give after the router's
-derating, 30.78 um carries about 1,420 wires, against about 1,100 group nets
-and the slot, test and credit nets beside them. A band of 24.3 um did not
-route (run 08), which sets the block's utilization at 65% rather than the 55%
-of section 14.7. Rows stop 1.08 um short of each block, so the band's rows
-are 28.62 um tall and keep their rails, and the routing of the band is
-judged at global routing before detailed routing starts. Group pins on the block's east edge cannot replace the band,
-because ``u_group_hi``'s east edge faces the notch above y = 106.92 um.
+580 pins on each block's band edge, and every one of them that leads to the
+matcher or the column leaves the band through its east mouth, between
+``u_group_lo`` and the notch's core edge. Only M2, M4 and M6 run east there,
+and after the router's derating they give 35 tracks per um (run 13's
+congestion report: a capacity of 20 in each 0.57 um cell). With blocks of
+73.44 um at 65%, the mouth was 30.78 um, about 1,080 tracks against about
+1,160 group nets and the slot, test and meter nets beside them, and global
+routing of the top did not converge (run 13). At 69% the mouth is 36.72 um,
+about 1,285 tracks. The credit meters sit in the band west of its last 40 um,
+next to the groups' choice and credit pins, so that their 240 wires to those
+pins stay out of the mouth (run 13 placed them once freely, which filled the
+mouth's rows, and once in the column, which sent their wires through it). The
+routing of the band is judged at global routing before detailed routing
+starts. Group pins on the block's east edge cannot replace the band, because
+``u_group_hi``'s east edge lies 0.14 um from the notch's core edge.
 
 The matcher is placed by a guide in a square of the east column against the
-band's east end, level with the band as far as the notch allows. The east
-column's south edge carries, from the elbow eastward, ``core_clk`` and
-``core_rst_n``, scan chains 0 to 3 and the 96 crossbar pins at 0.432 um
-steps, which end short of the rate table in the southeast corner. The
-ingress slot number and the groups' scan and test pins stand on the west edge
-in the band, at 0.48 um steps. The register port stays on the notch's south
-edge.
+band's east end, level with the band as far as the notch allows. Placed in the
+band's rows instead, as a strip 97 um long, its loop missed setup by 1.7 ns
+before timing repair (run 14a), against 0.12 ns in the square (run 13),
+since each of its arbiters reads every input. The east column's south edge carries, from the elbow
+eastward, ``core_clk`` and ``core_rst_n``, scan chains 0 to 3 and the 96
+crossbar pins at 0.432 um steps, which end short of the rate table in the
+southeast corner. The ingress slot number and the groups' scan and test pins
+stand on the west edge in the band, at 0.48 um steps. The register port stays
+on the notch's south edge.
 
 The bump map keeps its 50 um pitch and is found from the placed outline: it is
 centred on ``u_group_hi`` as far as every pad stays on the die and clear of

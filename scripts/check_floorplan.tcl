@@ -390,16 +390,16 @@ for {set index 0} {$index < [$points size]} {incr index} {
 }
 set core_um2 [expr {abs($twice) / 2.0 / $dbu / $dbu}]
 
-# The group is judged on its own core. Its upper bound is the planned 65%.
-# The block's height is rounded up to whole 4.32 um steps, up to 6% of its
-# 71.28 um core, and the placed database holds no hold buffers yet (five on
+# The group is judged on its own core. Its upper bound is the 69% that sizes
+# it. The block's height is rounded up to whole 4.32 um steps, up to 6% of its
+# 66.96 um core, and the placed database holds no hold buffers yet (five on
 # each of 852 macro inputs at 0.073 um2, about 311 um2 or three points), so
-# the lower bound is 57%.
+# the lower bound is 60%.
 if {$level eq "sch_input_group"} {
   set used [contents_um2 $block]
   set share [expr {100.0 * $used / $core_um2}]
-  report [expr {$share >= 57.0 && $share <= 65.0 ? "PASS" : "FAIL"}] utilization \
-    [format "%.1f%% (%.0f of %.0f um2), range 57 to 65%%" $share $used $core_um2]
+  report [expr {$share >= 60.0 && $share <= 69.0 ? "PASS" : "FAIL"}] utilization \
+    [format "%.1f%% (%.0f of %.0f um2), range 60 to 69%%" $share $used $core_um2]
 }
 
 # The top is judged flat over the L: its own cells and rate table, and each
@@ -658,6 +658,7 @@ if {$level eq "guadalope_sch"} {
     lassign $core_box cx0 cy0 cx1 cy1
     if {[$point getX] > $cx0 && [$point getX] < $cx1 && [$point getY] > $cy0 && [$point getY] < $cy1} {
       set core_notch_x [$point getX]
+      set core_notch_y [$point getY]
     }
   }
   set site [expr {[llength [$block getRows]] ? [[[lindex [$block getRows] 0] getSite] getWidth] : 0}]
@@ -683,11 +684,13 @@ if {$level eq "guadalope_sch"} {
       [format "%s at (%.2f, %.2f) %s" [$inst getOrient] [microns $x0] [microns $y0] [join $problems {, }]]
   }
 
-  # Every group signal but the ingress channels crosses the band, which takes
-  # 46 wires per um on M2, M4 and M6 after the router's derating.
+  # Every group signal but the ingress channels leaves the band through its
+  # east mouth, between u_group_lo and the lower of u_group_hi and the notch's
+  # core edge. M2, M4 and M6 give 35 wires per um there after the router's
+  # derating (run 13's congestion report: 20 in a 0.57 um cell).
   set low  [$block findInst u_group_lo]
   set high [$block findInst u_group_hi]
-  if {$low ne "NULL" && $high ne "NULL"} {
+  if {$low ne "NULL" && $high ne "NULL" && [info exists core_notch_y]} {
     set crossing 0
     foreach inst [list $low $high] {
       foreach iterm [$inst getITerms] {
@@ -695,10 +698,12 @@ if {$level eq "guadalope_sch"} {
         if {[$mterm getSigType] in {SIGNAL CLOCK} && ![string match ing_* [$mterm getName]]} { incr crossing }
       }
     }
-    set band [microns [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax]}]]
-    set needed [expr {$crossing / 46.0}]
+    set band [microns [expr {min([[$high getBBox] yMin], $core_notch_y) - [[$low getBBox] yMax]}]]
+    set needed [expr {$crossing / 35.0}]
     report [expr {$band >= $needed ? "PASS" : "FAIL"}] band \
-      [format "%.2f um between the groups, %d group pins need %.1f um" $band $crossing $needed]
+      [format "%.2f um of band mouth, %d group pins need %.1f um" $band $crossing $needed]
+  } elseif {$low ne "NULL" && $high ne "NULL"} {
+    report FAIL band "no inner corner of the notch in the core outline"
   }
 }
 

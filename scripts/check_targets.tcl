@@ -210,12 +210,12 @@ foreach {item cells slvt} [list "slvt guadalope_sch" $top_cells $top_slvt \
 # ------------------------------------------------------------------------------
 
 # Both group regions are the one block, judged on its own core. It is
-# planned at 65%, and repair and hold buffers add a few points.
+# planned at 68%, and repair and hold buffers add a few points.
 set group_core  [core_um2 $group]
 set group_share [expr {100.0 * $group_used / $group_core}]
 foreach inst $group_blocks {
-  report [range_verdict $group_share 58.0 68.0] "region [$inst getName]" \
-    [format "%.1f%% (%.0f of %.0f um2), range 58 to 68%%" $group_share $group_used $group_core]
+  report [range_verdict $group_share 62.0 72.0] "region [$inst getName]" \
+    [format "%.1f%% (%.0f of %.0f um2), range 62 to 72%%" $group_share $group_used $group_core]
 }
 
 # The band lies between the groups, and the east column east of them below
@@ -267,12 +267,14 @@ foreach {name box} $regions {
   set share [expr {100.0 * $used / $area}]
   set detail [format "%.1f%% (%.0f of %.0f um2)" $share $used $area]
 
-  # The strip is 4 um wide for the port buffers and clamps, and the band is
-  # sized by the wires that cross it, whatever their cells use.
-  if {$name in {"west strip" "matcher band"}} {
+  # The strip is 4 um wide for the port buffers and clamps. The band holds
+  # the credit meters and the column the matcher and the rest of the top's
+  # logic, each about a third of its rows (specification, section 14.8),
+  # since the band's height is set by the wires that leave it.
+  if {$name eq "west strip"} {
     report INFO "region $name" "$detail, sized by its width, not judged"
   } else {
-    report [range_verdict $share 40.0 60.0] "region $name" "$detail, range 40 to 60%"
+    report [range_verdict $share 25.0 60.0] "region $name" "$detail, range 25 to 60%"
   }
 }
 

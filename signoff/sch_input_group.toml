@@ -29,12 +29,17 @@ sdc  = ["constraints/sch_input_group.shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Grant path: the top keeps its match register's clock-to-output and about
-# 60 um of buffered wire.
+# Grant path: what the top's matcher logic delivers (the functional SDC's
+# grant path budgets)
 [[timing.port]]
-name     = ["top_match_*"]
+name     = ["top_match_output*"]
 modes    = ["func"]
-input_ns = [0.0, 0.21]
+input_ns = [0.10, 0.48]
+
+[[timing.port]]
+name     = ["top_match_valid*"]
+modes    = ["func"]
+input_ns = [0.10, 0.725]
 
 # Ingress channels: 590 ps outside the chip and 60 ps of the top's port logic
 [[timing.port]]

@@ -36,7 +36,7 @@ if {![info exists ::clock_tree_started]} {
     }
   }
   if {[llength $::clock_group_pins] != 2 || [llength $::clock_macro_pins] != 1} {
-    utl::error FLW 9059 [format "clock: %d group and %d macro clock pins on core_clk, 2 and 1 expected" \
+    utl::error FLW 9159 [format "clock: %d group and %d macro clock pins on core_clk, 2 and 1 expected" \
       [llength $::clock_group_pins] [llength $::clock_macro_pins]]
   }
   foreach iterm [concat $::clock_group_pins $::clock_macro_pins] {
@@ -55,7 +55,7 @@ if {![info exists ::clock_tree_started]} {
     }
   }
   if {![llength $matcher_pins]} {
-    utl::error FLW 9060 "clock: no u_matcher flip-flop on core_clk"
+    utl::error FLW 9160 "clock: no u_matcher flip-flop on core_clk"
   }
   set matcher_net [clock_net core_clk_matcher]
   lassign [clock_centre $matcher_pins] x y
@@ -64,7 +64,7 @@ if {![info exists ::clock_tree_started]} {
     $iterm disconnect
     $iterm connect $matcher_net
   }
-  utl::info FLW 9051 "clock: [llength $matcher_pins] matcher flip-flops on core_clk_matcher"
+  utl::info FLW 9151 "clock: [llength $matcher_pins] matcher flip-flops on core_clk_matcher"
   return
 }
 
@@ -122,7 +122,7 @@ foreach iterm $::clock_group_pins {
 }
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 9056 [format "clock: group pins at %.1f ps from the port" [clock_mean_arrival $::clock_group_pins]]
+utl::info FLW 9156 [format "clock: group pins at %.1f ps from the port" [clock_mean_arrival $::clock_group_pins]]
 
 # Group target
 # The groups' pins are due the group's internal latency ahead of the top's
@@ -145,17 +145,17 @@ while {$top_pads < 4 && [lindex [clock_spread $::clock_group_pins] 1] > $group_t
   set target [clock_mean_arrival $top_pins]
   set group_target [expr {$target - $::group_internal_latency}]
   incr top_pads
-  utl::info FLW 9057 [format "clock: top tree a stage later, at %.1f ps" $target]
+  utl::info FLW 9157 [format "clock: top tree a stage later, at %.1f ps" $target]
 }
 foreach {last iterm} $feeds {
   clock_pad_branch $last [list $iterm] $group_target
 }
-utl::info FLW 9052 [format "clock: top flip-flops at %.1f ps mean (%.1f to %.1f), group pins due at %.1f" \
+utl::info FLW 9152 [format "clock: top flip-flops at %.1f ps mean (%.1f to %.1f), group pins due at %.1f" \
   $target {*}[clock_spread $top_pins] $group_target]
 
 # Matcher subtree
 set tree [clock_tree_nets $root]
-utl::info FLW 9058 [format "clock: matcher flip-flops at %.1f ps as built" [clock_mean_arrival $matcher_pins]]
+utl::info FLW 9158 [format "clock: matcher flip-flops at %.1f ps as built" [clock_mean_arrival $matcher_pins]]
 if {abs([clock_mean_arrival $matcher_pins] - $target) > 6.0} {
   clock_hang_branch $matcher_root $matcher_pins $target $tree
   clock_pad_branch $matcher_root $matcher_pins $target
@@ -178,11 +178,11 @@ detailed_placement
 connect_supplies
 estimate_parasitics -placement
 foreach {label pins} [list matcher $matcher_pins top $top_pins] {
-  utl::info FLW 9053 [format "clock: %s flip-flops %.1f ps mean, %.1f to %.1f" $label \
+  utl::info FLW 9153 [format "clock: %s flip-flops %.1f ps mean, %.1f to %.1f" $label \
     [clock_mean_arrival $pins] {*}[clock_spread $pins]]
 }
 foreach iterm [concat $::clock_macro_pins $::clock_group_pins] {
-  utl::info FLW 9054 [format "clock: %s at %.1f ps, slew %.1f ps" [clock_pin_of $iterm] [clock_arrival $iterm] \
+  utl::info FLW 9154 [format "clock: %s at %.1f ps, slew %.1f ps" [clock_pin_of $iterm] [clock_arrival $iterm] \
     [get_property [get_pins [clock_pin_of $iterm]] slew_max_rise]]
 }
 

@@ -6,10 +6,11 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-# Mean latency of the group's flip-flops behind its clock pin at SS, from the
-# group's global route of run 13 (260.7 to 304.3 ps). Its pins are clocked
-# this much ahead of the top's flops, and the figure follows the group block.
-set ::group_internal_latency 280.0
+# Mean latency of the group's clock pins (flip-flops and clock gates) behind
+# its clock port at SS, from the group's global route of run 14 (5,269 pins,
+# 166.7 to 283.7 ps). Its pins are clocked this much ahead of the top's flops,
+# and the figure follows the group block.
+set ::group_internal_latency 265.5
 
 set ::clock_buffer_cell BUFx12_ASAP7_75t_L
 
@@ -190,7 +191,7 @@ proc clock_hang_branch {buffer pins target tree} {
     $input connect $net
     estimate_parasitics -placement
     set arrival [clock_mean_arrival $pins]
-    utl::info FLW 9050 [format "clock: %s on %s, %.1f ps against %.1f" \
+    utl::info FLW 9150 [format "clock: %s on %s, %.1f ps against %.1f" \
       [$buffer getName] [$net getName] $arrival $target]
     if {$best eq "" || abs($arrival - $target) < $best_error} {
       set best $net
@@ -228,7 +229,7 @@ proc clock_pad_branch {buffer pins target} {
     }
     incr added
   }
-  utl::info FLW 9055 [format "clock: %s with %d pad buffers, %.1f ps against %.1f" [$buffer getName] $added \
+  utl::info FLW 9155 [format "clock: %s with %d pad buffers, %.1f ps against %.1f" [$buffer getName] $added \
     [clock_mean_arrival $pins] $target]
   return $added
 }

@@ -78,10 +78,14 @@ foreach inst $matcher_cells { $group addInst $inst }
 # Credit meters
 # ------------------------------------------------------------------------------
 
-# Left free, the credit meters filled the band (run 13's first placement), and
-# the band's rows then took the tracks that the groups' request and grant
-# wires need on their way east. The meters get the east column below the
-# matcher instead, west of the rate table, where they also sit next to it.
+# Left free, the credit meters filled the band up to its east mouth (run 13's
+# first placement), where every wire between the groups' band edges and the
+# matcher leaves the band. Guided into the east column below the matcher (run
+# 13's second placement), their own wires to the groups' credit and choice
+# pins, about 240, crossed the mouth as well, and setup failed in their
+# buckets 100 to 150 um from those pins. They get the band's rows west of its
+# last 40 um instead, next to those pins, which keeps both their wires and
+# their rows out of the mouth.
 set meter_cells {}
 set meter_area  0.0
 foreach inst [$block getInsts] {
@@ -94,20 +98,19 @@ if {[llength $meter_cells] == 0} {
   utl::error FLW 923 "no cell of u_credit_meter found"
 }
 
-set ram_left [microns [[$block getCoreArea] xMax]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-    set ram_left [expr {min($ram_left, [microns [[$inst getBBox] xMin]])}]
-  }
+set mouth_free   40.0
+set band_left    [microns [expr {max([$hi xMin], [$lo xMin])}]]
+set meter_bottom [expr {$core_bottom + ceil(($band_bottom + 1.08 - $core_bottom) / 0.27) * 0.27}]
+set meter_top    [expr {$core_bottom + floor(($band_top - 1.08 - $core_bottom) / 0.27) * 0.27}]
+set meter_right  [expr {$core_left + floor(($band_right - $mouth_free - $core_left) / 0.054) * 0.054}]
+set meter_length [expr {$meter_area / $matcher_fill / ($meter_top - $meter_bottom)}]
+set meter_left   [expr {$core_left + floor(($meter_right - $meter_length - $core_left) / 0.054) * 0.054}]
+if {$meter_left < $band_left} {
+  utl::error FLW 924 [format "the credit meters need %.1f um of the band at %.0f%%, %.1f um lie west of its mouth" \
+    $meter_length [expr {100 * $matcher_fill}] [expr {$meter_right - $band_left}]]
 }
-set meter_right  [expr {$core_left + floor(($ram_left - 1.08 - $core_left) / 0.054) * 0.054}]
-set meter_top    [expr {$core_bottom + floor(($bottom - 1.08 - $core_bottom) / 0.27) * 0.27}]
-set meter_box    [list $left $core_bottom $meter_right $meter_top]
-set meter_space  [expr {($meter_right - $left) * ($meter_top - $core_bottom)}]
-if {$meter_area / $meter_space > $matcher_fill} {
-  utl::error FLW 924 [format "the credit meters need %.0f um2 at %.0f%%, the column below the matcher has %.0f um2" \
-    $meter_area [expr {100 * $matcher_fill}] $meter_space]
-}
+set meter_box    [list $meter_left $meter_bottom $meter_right $meter_top]
+set meter_space  [expr {($meter_right - $meter_left) * ($meter_top - $meter_bottom)}]
 set meter_region [odb::dbRegion_create $block meters]
 odb::dbBox_create $meter_region {*}[lmap value $meter_box {expr {round($value * $dbu)}}]
 set meter_group [odb::dbGroup_create $meter_region meters]

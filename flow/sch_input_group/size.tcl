@@ -49,10 +49,14 @@ set hold_area [expr {$macros * $macro_inputs * 5 * [$hold_buffer getWidth] * [$h
 # 216 um box (the 39,000 um2 outline at 1.2:1) leave 137.376 um. The height
 # follows from the utilization, in whole 4.32 um steps (rows in pairs and M4
 # tracks), so that the top can place the block mirrored with its pins on
-# track. Two blocks and the matcher band then fill the leg's 177.66 um, and
-# at 65% the band keeps the 30 um that the groups' 1,100 request and grant
-# wires need on their way east (run 08).
-set utilization 0.65
+# track. Two blocks and the matcher band then fill the leg's 177.66 um. Every
+# one of the groups' 1,150 band-edge wires leaves the band through its east
+# mouth, where M2, M4 and M6 give 35 tracks per um after the router's
+# derating (run 13's congestion report: 20 in a 0.57 um cell). At 65% the
+# band was 30.78 um, about 1,080 tracks, and global routing overflowed there
+# (run 13). At 69% the block is one step lower (68.2% planned) and the band
+# 39.42 um, about 1,380 tracks.
+set utilization 0.69
 set die_width   137.376
 set margin      1.08
 set core_area   [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $utilization}]

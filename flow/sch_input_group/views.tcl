@@ -29,7 +29,7 @@ switch $parasitics {
   global_routing {
     set_propagated_clock [all_clocks]
     if {![grt::have_routes]} {
-      utl::error FLW 9050 "no global route in $::env(VIEW_ODB)"
+      utl::error FLW 9170 "no global route in $::env(VIEW_ODB)"
     }
     estimate_parasitics -global_routing
   }
@@ -38,7 +38,7 @@ switch $parasitics {
     read_spef $::env(VIEW_SPEF)
   }
   default {
-    utl::error FLW 9051 "unknown parasitics $parasitics"
+    utl::error FLW 9171 "unknown parasitics $parasitics"
   }
 }
 
