@@ -1190,8 +1190,7 @@ the east column are the top's rows.
      - 68% of its core
    * - matcher band
      - x 5.40 to 142.78, y 70.20 to 109.62
-     - credit meters west of the band's last 40 um, clamps, the groups'
-       wiring
+     - credit meters at its west end, clamps, the groups' wiring
      - about a third of its rows
    * - east column
      - x 142.78 to 214.92, y 1.08 to 106.92
@@ -1217,10 +1216,13 @@ congestion report: a capacity of 20 in each 0.57 um cell). With blocks of
 73.44 um at 65%, the mouth was 30.78 um, about 1,080 tracks against about
 1,160 group nets and the slot, test and meter nets beside them, and global
 routing of the top did not converge (run 13). At 69% the mouth is 36.72 um,
-about 1,285 tracks. The credit meters sit in the band west of its last 40 um,
-next to the groups' choice and credit pins, so that their 240 wires to those
-pins stay out of the mouth (run 13 placed them once freely, which filled the
-mouth's rows, and once in the column, which sent their wires through it). The
+about 1,285 tracks. The credit meters sit in the band, next to the groups'
+choice and credit pins, so that their 240 wires to those pins stay out of
+the mouth (run 13 placed them once freely, which filled the mouth's rows,
+and once in the column, which sent their wires through it). Their guide
+starts at the band's west end and holds them at 50%, because the groups'
+eastbound wires gather along the band: with the meters from x = 35 to 103
+um, global routing overflowed only east of x = 70 um (run 14). The
 routing of the band is judged at global routing before detailed routing
 starts. Group pins on the block's east edge cannot replace the band, because
 ``u_group_hi``'s east edge lies 0.14 um from the notch's core edge.

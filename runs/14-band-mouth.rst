@@ -1,0 +1,149 @@
+=====================================
+14 A band mouth for the groups' wires
+=====================================
+
+1 Cause
+=======
+
+Run 13's top did not route globally in either placement. Its congestion
+report gives the capacity of each 0.57 um gcell of the band for east-west
+wires as 17 to 23 tracks over M2, M4 and M6, about 35 tracks per um::
+
+   violation type: Horizontal congestion
+           srcs: net:lo_avail1\[100\] net:lo_avail2\[127\] ... net:u_credit_meter/_00609_ ...
+           comment: capacity:20 usage:22 overflow:2
+           bbox = (95.1900, 79.2300) - (95.7600, 79.8000) on Layer -
+
+Every wire between the groups' band edges and the matcher or the east
+column leaves the band through its east mouth, between ``u_group_lo`` and
+the notch's core edge, since the groups' blocks take M1 to M6 and only M7,
+which is vertical, crosses them. The 30.78 um mouth of run 13 held about
+1,080 tracks, against about 1,160 group pins other than the ingress channels
+and the meters' and the slot timer's nets beside them. The specification's
+estimate of 46 tracks per um (section 14.8 before this run) was too high.
+
+2 Trial 14a: the matcher in the band
+====================================
+
+The first trial kept the group of run 13 (its placement views) and moved the
+matcher's guide into the band's east end, as a strip of 96.7 x 28.6 um, so
+that the groups' wires would end in the band, and the credit meters into a
+square at the top of the column::
+
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 2522 um2 from (143.96 56.70) to (194.18 106.92) um
+   [INFO FLW-0922] matcher region: 1522 um2 of cells in 2768 um2 from (47.20 75.60) to (143.91 104.22) um
+
+The matcher's loop did not survive the strip. Each of its arbiters reads
+every input, and along 97 um its wires were too long::
+
+   [INFO FLW-0944] matcher loop: 10975 cells within 59 ps of failing, 10975 swapped to SLVT, 0 already SLVT
+   [INFO FLW-0945] matcher loop setup slack -3177.9 ps before, -2098.7 ps after
+   [INFO FLW-0946] SLVT share of the top: 37.2% (10975 of 29472 cells)
+
+Timing repair after placement started from -1,734.7 ps (TNS -785,653 ps),
+against -118.3 ps in run 13's square, and the SLVT share was over the 35%
+limit before repair began. The trial was stopped in repair. The matcher stays
+in its square in the column.
+
+3 Fix
+=====
+
+The group block is one 4.32 um step lower: 137.376 x 69.12 um, sized at 69%
+(68.2% planned), which leaves a band of 39.42 um and a mouth of 36.72 um,
+about 1,285 tracks (``flow/sch_input_group/size.tcl``). The credit meters get
+a guide in the band's rows west of its last 40 um, next to the groups'
+choice and credit pins, so that neither their rows nor their 240 wires to
+those pins reach the mouth (``flow/guadalope_sch/matcher_region.tcl``). The
+CI floorplan check now measures the mouth at 35 tracks per um.
+
+The group was rebuilt with two further changes:
+
+- the grant path budgets of section 3.3 (``top_match_output*`` 480 ps,
+  ``top_match_valid*`` 725 ps, 100 ps at the earliest), from what run 11's
+  flat timing found the top to deliver, in place of 210 ps,
+- M5 straps at 2.7 um instead of 5.4 um, which took the group's own drop
+  from 0.443% to 0.267% on a copy of run 10's database.
+
+The top's SDC gives the group's setup values the late derate of 1.05, which
+the group's timing view leaves out.
+
+4 Group
+=======
+
+The group was built from its synthesis of run 13 in ``build/g14`` at eight
+threads::
+
+   [INFO FLW-9011] size: die 137.376 x 69.120 um, planned utilization 68.2%
+
+==============================  =========  ========  ==============
+Figure                          Placement  Tree      Global route
+==============================  =========  ========  ==============
+setup WNS at SS (ps)            +66.9      +35.0     +7.4
+hold WNS at FF (ps)             \-         +5.8      +6.0
+utilization of the core         62%        \-        \-
+overflow                        \-         \-        0
+==============================  =========  ========  ==============
+
+Global routing converged after four extra iterations, at 36.1% of the
+derated capacity. The mean clock latency behind the group's clock port at SS
+is 265.5 ps over 5,269 clock pins (166.7 to 283.7 ps, ``make
+group-latency``), which the top's tree now takes as the group's internal
+latency (280.0 ps before). Detailed routing started from 16,366 violations
+after its first pass (16,794 in run 13).
+
+5 Top
+=====
+
+The top was placed on the group's placement views and taken through the
+tree on the views of its global route (``build/views14g``, ``make
+views-grt-group``) at six threads::
+
+   [INFO FLW-0910] outline: group 137.38 x 69.12 um, top cells 3051, hold 27, macros 361 um2
+   [INFO FLW-0911] outline: box 216.000 x 179.820 um (1.20:1), notch 71.928 x 71.820 um, top rows used 24.9%
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 2521 um2 from (35.10 71.28) to (102.76 108.54) um
+   [INFO FLW-0922] matcher region: 1522 um2 of cells in 2772 um2 from (143.91 54.27) to (196.56 106.92) um
+   [INFO FLW-0945] matcher loop setup slack -123.7 ps before, 70.1 ps after
+   [INFO FLW-0946] SLVT share of the top: 17.9% (5014 of 27951 cells)
+
+Repair after placement ended at +0.12 ps. The floorplan check passed on the
+placed top (38 items, the band mouth 36.72 um against 33.1 um needed). The
+target check read 49.6% over the L, 68.0% in each group block, 32.6% in the
+band and 27.5% in the east column; the region ranges of section 14.8 were
+set from these figures.
+
+The tree put the matcher's flip-flops at 393.5 ps mean at SS (386.1 to
+398.3), the top's flip-flops at 399.8 ps (363.3 to 429.8), the group pins
+at 140.1 and 130.2 ps against 134.3 ps, and the rate table at 441.3 ps.
+Repair after the tree took 1,800 passes to bring setup from -21.6 ps (1,151
+endpoints in the credit meters' buckets, from the register port's address)
+to +0.08 ps, and inserted 394 hold buffers. The stage's timing read -0.5 ps
+of setup at SS and -11.4 ps of hold at FF, at the rate table's write data.
+
+Global routing did not converge and was stopped after 10 extra iterations.
+The congestion reports give, in gcells and overflow:
+
+=======================  ===================  ===================
+Region and direction     After 5 iterations   After 10 iterations
+=======================  ===================  ===================
+band, x under 102.8 um   3,564 / 21,557       3,578 / 22,767
+band, last 40 um         216 / 750            213 / 812
+``u_group_hi``, both     3,655 / 8,709        2,370 / 5,330
+``u_group_lo``, both     3,916 / 7,957        4,034 / 6,304
+total overflow           38,973               35,213
+=======================  ===================  ===================
+
+The mouth itself held: its last 40 um overflowed by 812 in 213 gcells. The
+overflow sat where the meters' rows met the groups' eastbound wires: by 10
+um column of the band, 1,769 from x = 70 um, 7,373 and 9,267 in the next
+two and 3,885 from x = 100 um, and almost none west of x = 70 um, although
+the meters filled their guide there too. In the overflowing cells of the
+band, meter nets were named 68,137 times and the groups' request nets 24,049
+times.
+
+6 Fix
+=====
+
+The meters' guide starts at the band's west end and holds them at 50%
+(x = 5.42 to about 80 um), where fewer of the groups' wires run east
+(``flow/guadalope_sch/matcher_region.tcl``). Run 14c places the top again
+with it.
