@@ -228,9 +228,12 @@ runs are those of the run table.
        route (run 08).
      - medium
      - The band is judged at global routing before detailed routing starts.
-       If it overflows, the matcher moves into the band's east end.
-     - global route of run 13
-     - open
+       It overflowed at 30.78 um (run 13). The matcher in the band's east end
+       missed its loop by 1.7 ns (run 14a) and stays in the column. The block
+       is one step lower, so the band is 39.42 um and its mouth 36.72 um, and
+       the credit meters have a guide in the band (section 14.8).
+     - global route of runs 13, 14 and 14c
+     - open: run 14 overflowed where the meters met the eastbound wires
    * - 21
      - The drop limit is not shared between the levels, whose drops add.
      - medium
@@ -242,10 +245,11 @@ runs are those of the run table.
      - The top's rows total 12,642 um2, so 4,136 um2 uses 32.7% of them, not
        36%, and the east column alone is used to about 51 to 53%.
      - low
-     - Section 14.8 gives 33% for the top's rows and about 50% for the
-       column.
-     - ``check-targets`` on run 13
-     - open
+     - Section 14.8 gives 33% for the top's rows. With the credit meters in
+       the band, the band and the column each hold about a third of their
+       rows, and the target check holds both to 25 to 60%.
+     - ``check-targets`` on runs 13 and 14
+     - passes at placement (run 14: band 32.6%, column 27.5%)
    * - 23
      - Block origins and pin steps off the M5, M6 and M7 track grids would
        leave pins between tracks.

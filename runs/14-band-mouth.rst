@@ -147,3 +147,50 @@ The meters' guide starts at the band's west end and holds them at 50%
 (x = 5.42 to about 80 um), where fewer of the groups' wires run east
 (``flow/guadalope_sch/matcher_region.tcl``). Run 14c places the top again
 with it.
+
+7 Run 14c
+=========
+
+::
+
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 2773 um2 from (5.45 71.28) to (79.87 108.54) um
+   [INFO FLW-0945] matcher loop setup slack -123.7 ps before, 60.3 ps after
+
+The meters' timing did not survive the move. Their buckets take the
+crossbar port's registers on the column's south edge, the register port's
+address at the notch and the groups' choice pins, and from the band's west
+end the first two are 150 to 200 um away. Repair after placement started
+from -1,521.8 ps (run 14: -579.1 ps) and ended at -210.8 ps, TNS -20,039.8
+ps, on 1,285 endpoints, the worst from ``u_xbar_port.xbar_input[44]`` to
+a bucket of output 11.
+
+The placement was judged by a global route of its own, without the tree, in
+a scratch folder (the flow's global route step on a copy of the placed
+database, two threads). After five extra iterations the band still
+overflowed from x = 50 to 110 um (9,551), most at x = 70 to 80 um (3,789),
+and the blocks' vertical overflow rose to 16,179, since the clock net had no
+tree yet. The run was stopped there; the total was 43,352.
+
+8 What the runs show
+====================
+
+The band carries both the groups' eastbound wires, whose number grows along
+the band from the west to the mouth, and the meters' own wiring, and the
+meters' timing wants them near the mouth, between the groups' pins and the
+column's crossbar and register ports. In a band of 39.42 um no guide for the
+meters separates the two: near the mouth (run 14) the band overflows there,
+at the west end (run 14c) setup fails by 211 ps and the band still
+overflows. Over the blocks the top has only M7, which runs north-south.
+
+Two changes would give the eastbound wires their own room:
+
+- The group routes its signals on M2 to M5 and keeps M6 for its grid and
+  pins, so that the top's M6 runs east over ``u_group_lo`` between the
+  group's straps (about 950 tracks over its 69.12 um). Requests from
+  ``u_group_hi`` come down the band on M3, M5 and M7 and then east over
+  either. A trial of the group's flow to global route with signals on M2 to
+  M5 (``build/g15t``) is given below.
+- The group's band-edge pins are grouped by destination: the matcher's
+  (requests, grants) at the band's east end, the meters' (choices, credits)
+  west of them, so that the meters can sit at the band's middle with no
+  eastbound wire through their rows.

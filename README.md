@@ -26,14 +26,16 @@ placed on the 216.0 x 179.82 um outline, and
 The design is **not signed off**. Release 1.0 has not been made.
 
 The outline is now held to 39,000 um2 (specification, section 14.8). Run 13
-rebuilt the group on its new 137.4 x 73.4 um block at 65% and placed the top
-on the 216.0 x 179.82 um box with a designed clock tree, SLVT on the matcher
-loop and buffered `test_mode` and `scan_en` trees. The group passed global
-routing with no overflow, and its detailed routing was down to 13
-violations after six passes when this record was written. The top's global route did not converge in either placement (runs
-13 and 13b): the band between the groups, 30.8 um in this box, is too narrow
-for the 1,270 nets that both groups' band edges send east, and a taller band
-needs a denser group block (`runs/13-outline-39000.rst`).
+placed the top on the 216.0 x 179.82 um box with a designed clock tree, SLVT
+on the matcher loop and buffered `test_mode` and `scan_en` trees, but its
+global route did not converge: every group wire to the matcher and the east
+column leaves the band through its east mouth, and the 30.8 um mouth holds
+about 1,080 tracks for about 1,160 wires. Run 14 lowered the group block to
+69.12 um (68.2% planned), which gives a band of 39.4 um and a mouth of 36.7
+um. The group passed global routing with no overflow at +7.4 ps and is in
+detailed routing. The top's mouth held, but the band overflowed where the
+credit meters' guide met the groups' eastbound wires; run 14c moves the
+meters to the band's west end (`runs/14-band-mouth.rst`).
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
