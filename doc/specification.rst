@@ -1190,7 +1190,7 @@ the east column are the top's rows.
      - 68% of its core
    * - matcher band
      - x 5.40 to 142.78, y 70.20 to 109.62
-     - credit meters at its west end, clamps, the groups' wiring
+     - credit meters west of its last 40 um, clamps, the groups' wiring
      - about a third of its rows
    * - east column
      - x 142.78 to 214.92, y 1.08 to 106.92
@@ -1220,9 +1220,13 @@ about 1,285 tracks. The credit meters sit in the band, next to the groups'
 choice and credit pins, so that their 240 wires to those pins stay out of
 the mouth (run 13 placed them once freely, which filled the mouth's rows,
 and once in the column, which sent their wires through it). Their guide
-starts at the band's west end and holds them at 50%, because the groups'
-eastbound wires gather along the band: with the meters from x = 35 to 103
-um, global routing overflowed only east of x = 70 um (run 14). The
+ends 40 um short of the mouth. The band of 39.42 um did not route with it
+either: the groups' eastbound wires gather along the band, and global
+routing overflowed where they met the meters' rows, east of x = 70 um (run
+14). At the band's west end the meters missed setup by 211 ps, because their
+buckets also read the crossbar and register ports in the column, and the
+band still overflowed (run 14c). The band is therefore not yet routable on
+this outline. The
 routing of the band is judged at global routing before detailed routing
 starts. Group pins on the block's east edge cannot replace the band, because
 ``u_group_hi``'s east edge lies 0.14 um from the notch's core edge.

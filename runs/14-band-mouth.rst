@@ -169,7 +169,8 @@ a scratch folder (the flow's global route step on a copy of the placed
 database, two threads). After five extra iterations the band still
 overflowed from x = 50 to 110 um (9,551), most at x = 70 to 80 um (3,789),
 and the blocks' vertical overflow rose to 16,179, since the clock net had no
-tree yet. The run was stopped there; the total was 43,352.
+tree yet. The run was stopped there; the total was 43,352. The meters'
+guide of run 14 was restored in the flow, as the better of the two.
 
 8 What the runs show
 ====================

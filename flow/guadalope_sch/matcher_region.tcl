@@ -83,11 +83,12 @@ foreach inst $matcher_cells { $group addInst $inst }
 # matcher leaves the band. Guided into the east column below the matcher (run
 # 13's second placement), their own wires to the groups' credit and choice
 # pins, about 240, crossed the mouth as well, and setup failed in their
-# buckets 100 to 150 um from those pins. Guided into the band's rows from x =
-# 35 to 103 um (run 14), they overflowed global routing only from x = 70 um
-# east, where the groups' eastbound wires from the pins west of that point
-# join the meters' own. So they take the band's west end, at 50%, where
-# fewest of those wires have joined.
+# buckets 100 to 150 um from those pins. They get the band's rows west of its
+# last 40 um instead, next to those pins, which keeps both their wires and
+# their rows out of the mouth. The band still overflowed where their rows met
+# the groups' eastbound wires (run 14), and at the band's west end (run 14c)
+# their paths from the crossbar and register ports missed by 211 ps, so this
+# guide is the better of the two, not a routable one.
 set meter_cells {}
 set meter_area  0.0
 foreach inst [$block getInsts] {
@@ -100,16 +101,16 @@ if {[llength $meter_cells] == 0} {
   utl::error FLW 923 "no cell of u_credit_meter found"
 }
 
-set meter_fill   0.50
+set mouth_free   40.0
 set band_left    [microns [expr {max([$hi xMin], [$lo xMin])}]]
 set meter_bottom [expr {$core_bottom + ceil(($band_bottom + 1.08 - $core_bottom) / 0.27) * 0.27}]
 set meter_top    [expr {$core_bottom + floor(($band_top - 1.08 - $core_bottom) / 0.27) * 0.27}]
-set meter_left   [expr {$core_left + ceil(($band_left - $core_left) / 0.054) * 0.054}]
-set meter_length [expr {$meter_area / $meter_fill / ($meter_top - $meter_bottom)}]
-set meter_right  [expr {$core_left + ceil(($meter_left + $meter_length - $core_left) / 0.054) * 0.054}]
-if {$meter_right > $band_right - 40.0} {
-  utl::error FLW 924 [format "the credit meters need %.1f um of the band at %.0f%%, which reaches within 40 um of its mouth" \
-    $meter_length [expr {100 * $meter_fill}]]
+set meter_right  [expr {$core_left + floor(($band_right - $mouth_free - $core_left) / 0.054) * 0.054}]
+set meter_length [expr {$meter_area / $matcher_fill / ($meter_top - $meter_bottom)}]
+set meter_left   [expr {$core_left + floor(($meter_right - $meter_length - $core_left) / 0.054) * 0.054}]
+if {$meter_left < $band_left} {
+  utl::error FLW 924 [format "the credit meters need %.1f um of the band at %.0f%%, %.1f um lie west of its mouth" \
+    $meter_length [expr {100 * $matcher_fill}] [expr {$meter_right - $band_left}]]
 }
 set meter_box    [list $meter_left $meter_bottom $meter_right $meter_top]
 set meter_space  [expr {($meter_right - $meter_left) * ($meter_top - $meter_bottom)}]
