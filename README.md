@@ -17,8 +17,9 @@ outline before the 39,000 um2 limit: the two copies of `sch_input_group`
 (`u_group_hi` above, `u_group_lo` mirrored below), the matcher band between
 them, the matcher and credit meters in the east column, the rate table in its
 southeast corner and the empty northeast notch left to the configuration and
-telemetry block. `runs/guadalope_sch_place.png` shows the top of run 13b
-placed on the 216.0 x 179.82 um outline, and
+telemetry block. `runs/guadalope_sch_place.png` shows the top of run 14
+placed on the 216.0 x 179.82 um outline, with the credit meters in the band
+and the matcher in the east column, and
 `runs/sch_input_group_route.png` the routed group of run 07.
 
 ## Status
@@ -54,21 +55,21 @@ been measured. Runs are numbered as in `runs/README.rst`, and the commit is
 the one with which the run's record first landed. Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% derates and the SDC's uncertainty. The
 routed and signed-off figures are those of runs 10 and 11 on the earlier
-outline. Run 13 has not been routed at the top, so its figures come from
-placement, the clock tree and global routing (estimates).
+outline. Runs 13 and 14 have not been routed at the top, so their figures
+come from placement, the clock tree and global routing (estimates).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +10.2 ps at global route (run 13); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), 0.0 and -30.7 ps after the tree (runs 13, 13b); flat -68.9 ps (run 11) | 10, 11, 13 | 7be58a5, 43959c1, 2938f17 |
-| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); +6.0 and +5.9 ps (run 13, global route and tree); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 13 | 7be58a5, 43959c1, 2938f17 |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +7.4 ps at global route (run 14); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -0.5 ps after the tree (run 14); flat -68.9 ps (run 11) | 10, 11, 14 | 7be58a5, 43959c1, f4b8c74 |
+| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); group +6.0 ps at global route, top -11.4 ps after the tree at the rate table's write data (run 14); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 14 | 7be58a5, 43959c1, f4b8c74 |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um | 13 | 2938f17 |
-| Utilization | 50% | 50.6% over the L, group block 64.8%, east column 49.0% (run 13b at the tree, group at global route) | 13 | 2938f17 |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it | 13, 14 | 2938f17, f4b8c74 |
+| Utilization | 50% | 49.6% over the L at placement (hold buffers and the tree still to come; 50.6% after the tree in run 13b), group block 68.0%, band 32.6%, east column 27.5% (run 14) | 14 | f4b8c74 |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
-| SLVT share | at most 35% of cells | 10.4% over both levels, 33.7% of the top's cells (run 13b after the tree) | 13 | 2938f17 |
+| SLVT share | at most 35% of cells | 6.5% over both levels, 20.7% of the top's cells (run 14 at placement); 33.7% of the top's cells after the tree in run 13b | 13, 14 | 2938f17, f4b8c74 |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
 | DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11 | 7be58a5, 43959c1 |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
@@ -138,21 +139,31 @@ to a cache folder.
 
 ## Open items
 
-- The top does not route globally on the 39,000 um2 outline (runs 13 and
-  13b). The next trial is a group block of 69.12 um at 68%, which leaves a
-  band of 39.4 um, as wide as the band of run 11 that routed.
+- The top does not route globally on the 39,000 um2 outline (runs 13, 14
+  and 14c). With the group block at 69.12 um the band's mouth held, but the
+  band overflowed where the credit meters' rows met the groups' eastbound
+  wires, and with the meters at the band's west end their setup failed by
+  211 ps. The next change is to give those wires room of their own: the
+  group's signals on M2 to M5, so that the top's M6 runs over the blocks, or
+  the group's band-edge pins grouped by destination
+  (`runs/14-band-mouth.rst`, section 8).
 - `signoff` rejects the locked negative macro power, so power and drop do not
-  run at either level (`tool:` rows). The own drop check reads 0.443% and
-  0.441% in the group against 0.4% (run 10's database), and M5 straps at
-  2.7 um gave 0.27% on a copy; the top passes with the corrected power.
+  run at either level (`tool:` rows; tried again with signoff 1.6d, which
+  still rejects it). The own drop check reads 0.443% and 0.441% in the group
+  against 0.4% (run 10's database); M5 straps at 2.7 um gave 0.27% on a
+  copy and are in the group's flow from run 14, whose routed database has
+  not been measured yet; the top passes with the corrected power.
 - Group mutants 25 of 30 against 26. Every survivor changes only values that
   the interface leaves free (*Guadalope-SCH Interface*, section 7).
 - Flat timing (run 11): -68.9 ps from the slot timer into the groups' head
   register files. The group's timing view carries no derates and no input
   slew, so the top's sign-off read +17.2 ps on the same path, and the
-  group's 210 ps budget on `top_match_*` is short of the 457 to 702 ps that
-  the top delivers. The group's budgets and the top's buffering of those nets
-  are the next change. The 19 hold misses are the crossbar backpressure
+  group's 210 ps budget on `top_match_*` was short of the 457 to 702 ps that
+  the top delivers. From run 14 the group's budgets are 480 and 725 ps (100
+  ps at the earliest) and the top's SDC derates the group view's setup
+  values by 1.05; flat timing has not been run on them. The input edge at
+  the grant pins is not limited yet (an SDC limit on a block's pins is not
+  accepted by the flow's reader). The 19 hold misses are the crossbar backpressure
   inputs timed from the mean of both levels' registers, +1.3 ps against the
   top's own mean, which its sign-off uses.
 - Top setup of run 11 (-9.95 ps), its `test_mode` net, its M6 strap short and
@@ -160,7 +171,7 @@ to a cache folder.
   tree, SLVT on the matcher loop, test trees, strap cut-back, the groups' tap
   master) but no routed top has shown it yet.
 - Group clock slew at TT (150.2 ps, run 10): the macro pairs now have their
-  own buffers at the leaves' level, which the routed group of run 13 is to
+  own buffers at the leaves' level, which the routed group of run 14 is to
   show. The clock ECO stage `eco-group` is not taken by the final stage.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
