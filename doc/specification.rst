@@ -1151,7 +1151,7 @@ activity of 0.2, is 1.53% on VDD, 1.35% on VDD_SW and 1.98% on VSS, against
 the top's 2.0%.
 
 14.8 Floorplan for the 39,000 um2 outline
-----------------------------------------
+-----------------------------------------
 
 At RTL freeze the outline's bounding box is held to 39,000 um2, which is what
 50% utilization over the L gives for the frozen contents: two groups of

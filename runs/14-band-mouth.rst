@@ -195,3 +195,20 @@ Two changes would give the eastbound wires their own room:
   (requests, grants) at the band's east end, the meters' (choices, credits)
   west of them, so that the meters can sit at the band's middle with no
   eastbound wire through their rows.
+
+9 Run 14g: the group's signals on M2 to M5
+==========================================
+
+The group's flow was run to global route in its own folder (``build/g15t``,
+four threads) with ``MAX_ROUTING_LAYER=M5`` given on make's command line and
+every other input as in run 14. Placement read +59.2 ps and the tree +26.8
+ps of setup and +6.0 ps of hold. Global routing did not converge::
+
+   Total           867463        447064           51.54%             6 /  8 / 833
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+after 30 extra iterations, at 51.5% of the derated capacity of M2 to M5
+(run 14 with M6: 36.1%, no overflow). At 69% the block needs M6 for its own
+signals, so leaving M6 to the top needs a lower utilization, and the taller
+block then takes height from the band, which the top's wires over the blocks
+would have to make up. The flow keeps M6 in the group.

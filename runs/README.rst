@@ -31,6 +31,12 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 13     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
 13b    guadalope_sch       clock tree       -30.7      -3,922.9    +5.9     \-        \-     4,156 (top)
 13b    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+14     sch_input_group     global route     +7.4       0.0         +6.0     0         \-     6,157
+14a    guadalope_sch       placement        -1,734.7   -785,653    \-       \-        \-     \-
+14     guadalope_sch       clock tree       -0.5       -1.4        -11.4    \-        \-     3,961 (top)
+14     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+14c    guadalope_sch       placement        -210.8     -20,039.8   \-       stopped   \-     \-
+14g    sch_input_group     global route     +26.8      \-          +6.0     833       \-     6,069
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -45,6 +51,15 @@ Its first top placement reached the clock tree (placement parasitics, the
 group's views of its global route) and a global route that did not
 converge. Run 13b is the second placement, with the credit meters guided out
 of the band, whose global route did not converge either.
+Run 14 builds the group on a block of 69.12 um and the top with the credit
+meters guided into the band. Its group row gives the global route, the top
+rows the clock tree (the top's area at placement) and a global route that did
+not converge. Run 14a is a trial with the matcher guided into the band,
+stopped in the repair after placement, whose figures are those of the
+repair's start. Run 14c places the meters at the band's west end; its
+overflow comes from a global route without the tree, stopped after five extra
+iterations. Run 14g is the group's flow to global route with its signals on
+M2 to M5, with setup and hold after the tree.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
