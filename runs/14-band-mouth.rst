@@ -212,3 +212,23 @@ after 30 extra iterations, at 51.5% of the derated capacity of M2 to M5
 signals, so leaving M6 to the top needs a lower utilization, and the taller
 block then takes height from the band, which the top's wires over the blocks
 would have to make up. The flow keeps M6 in the group.
+
+10 Run 14s: the group without M6 in a band-side stripe
+======================================================
+
+A copy of run 14's group after the tree got an M6 obstruction over its
+band-facing edge, from y = 0 to 20 um in the block's frame, the full width
+(``build/g14s``), and the flow's global route step ran on it at four
+threads. The obstruction took 28.6% of the block's M6 (226,594 to 161,708
+original resources), and global routing converged after four extra
+iterations with no overflow::
+
+   Total           992838        377053           37.98%             0 /  0 /  0
+
+at 38.0% of the derated capacity (run 14: 36.1%). So the block can leave
+the top a 20 um stripe of M6 along its band edge. Over ``u_group_lo`` that
+stripe runs east into the column below the mouth, about 278 more tracks for
+the groups' eastbound wires (20 um at the 0.064 um pitch, less the group's
+own M6 straps), and over both blocks it runs alongside the band. This is the
+change set out for the next run: the stripe in the group's flow, its
+abstract open on M6 there, and the top's global route judged with it.

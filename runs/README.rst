@@ -37,6 +37,7 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 14     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
 14c    guadalope_sch       placement        -210.8     -20,039.8   \-       stopped   \-     \-
 14g    sch_input_group     global route     +26.8      \-          +6.0     833       \-     6,069
+14s    sch_input_group     global route     \-         \-          \-       0         \-     6,157
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -59,7 +60,9 @@ stopped in the repair after placement, whose figures are those of the
 repair's start. Run 14c places the meters at the band's west end; its
 overflow comes from a global route without the tree, stopped after five extra
 iterations. Run 14g is the group's flow to global route with its signals on
-M2 to M5, with setup and hold after the tree.
+M2 to M5, with setup and hold after the tree. Run 14s is run 14's group
+after the tree with M6 closed in a 20 um stripe along its band edge, routed
+globally for its overflow alone.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

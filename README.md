@@ -144,11 +144,12 @@ to a cache folder.
   band overflowed where the credit meters' rows met the groups' eastbound
   wires, and with the meters at the band's west end their setup failed by
   211 ps. The next change is to give those wires room of their own: the
-  group's signals on M2 to M5, so that the top's M6 runs over the blocks
-  (a trial of the group at 69% on M2 to M5 overflowed by 833 in global
-  routing, run 14g, so this needs a lower block utilization), or the group's
-  band-edge pins grouped by destination (`runs/14-band-mouth.rst`, sections 8
-  and 9).
+  group leaving M6 to the top over a stripe along its band edge, so that the
+  top's M6 runs over the blocks. With all of M6 taken away the group at 69%
+  overflowed by 833 in global routing (run 14g); with a 20 um stripe closed
+  it routed globally with no overflow at 38.0% (run 14s), which gives the top
+  about 278 more eastbound tracks over `u_group_lo` (`runs/14-band-mouth.rst`,
+  sections 8 to 10).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
