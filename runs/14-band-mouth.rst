@@ -88,8 +88,12 @@ Global routing converged after four extra iterations, at 36.1% of the
 derated capacity. The mean clock latency behind the group's clock port at SS
 is 265.5 ps over 5,269 clock pins (166.7 to 283.7 ps, ``make
 group-latency``), which the top's tree now takes as the group's internal
-latency (280.0 ps before). Detailed routing started from 16,366 violations
-after its first pass (16,794 in run 13).
+latency (280.0 ps before). Detailed routing went from 16,366 violations
+after its first pass to 2,922 and 2,426 after the next two (run 13: 16,794,
+2,768 and 2,230), and stood at 1,805 halfway through its fourth when it was
+stopped unfinished at the end of the session, after 3 h 25 min at eight
+threads on the shared machine. Its final stage, views and sign-off were not
+reached.
 
 5 Top
 =====

@@ -33,8 +33,9 @@ global route did not converge: every group wire to the matcher and the east
 column leaves the band through its east mouth, and the 30.8 um mouth holds
 about 1,080 tracks for about 1,160 wires. Run 14 lowered the group block to
 69.12 um (68.2% planned), which gives a band of 39.4 um and a mouth of 36.7
-um. The group passed global routing with no overflow at +7.4 ps and is in
-detailed routing. The top's mouth held, but the band overflowed where the
+um. The group passed global routing with no overflow at +7.4 ps; its
+detailed routing was stopped unfinished (1,805 violations in its fourth
+pass). The top's mouth held, but the band overflowed where the
 credit meters' guide met the groups' eastbound wires; run 14c moves the
 meters to the band's west end (`runs/14-band-mouth.rst`).
 
