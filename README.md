@@ -175,7 +175,7 @@ to a cache folder.
   tree, SLVT on the matcher loop, test trees, strap cut-back, the groups' tap
   master) but no routed top has shown it yet.
 - Group clock slew at TT (150.2 ps, run 10): the macro pairs now have their
-  own buffers at the leaves' level, which the routed group of run 14 is to
+  own buffers at the leaves' level, which the next routed group is to
   show. The clock ECO stage `eco-group` is not taken by the final stage.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
