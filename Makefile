@@ -102,7 +102,7 @@ GROUP_ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 GROUP_SYNTH_IN = $(GROUP_RTL) $(GROUP_CONFIG) flow/lib/unit_cells.tcl
 GROUP_FLOOR_IN = $(GROUP_STAMPS)/synth $(GROUP_SDC) flow/lib/macros.tcl flow/lib/scan.tcl \
-  $(addprefix flow/sch_input_group/,setup.tcl size.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+  $(addprefix flow/sch_input_group/,setup.tcl size.tcl floorplan.tcl scan_swap.tcl pdn.tcl m6_stripe.tcl)
 GROUP_GPL_IN   = $(GROUP_STAMPS)/floorplan flow/sch_input_group/scan_chains.tcl
 GROUP_PLACE_IN = $(GROUP_STAMPS)/global_place flow/lib/timing_report.tcl
 GROUP_VIEWS_IN = $(GROUP_STAMPS)/place flow/sch_input_group/views.tcl $(GROUP_SHIFT)

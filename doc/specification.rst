@@ -1226,7 +1226,17 @@ routing overflowed where they met the meters' rows, east of x = 70 um (run
 14). At the band's west end the meters missed setup by 211 ps, because their
 buckets also read the crossbar and register ports in the column, and the
 band still overflowed (run 14c). The band is therefore not yet routable on
-this outline. The
+this outline.
+
+The block therefore keeps its own signals off M6 in a 20 um stripe along its
+band edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6
+straps, which are its supply pins, remain, and its abstract leaves M6 open
+there. The top's eastbound wires can then run over ``u_group_lo`` below the
+mouth, about 278 more tracks, and over both blocks alongside the band. Run
+14's block with that stripe closed routed globally with no overflow, at
+38.0% of its capacity against 36.1% without (run 14s). With all of M6 taken
+away it overflowed (run 14g). The top has not yet been routed with the
+stripe. The
 routing of the band is judged at global routing before detailed routing
 starts. Group pins on the block's east edge cannot replace the band, because
 ``u_group_hi``'s east edge lies 0.14 um from the notch's core edge.

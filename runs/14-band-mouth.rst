@@ -233,6 +233,21 @@ at 38.0% of the derated capacity (run 14: 36.1%). So the block can leave
 the top a 20 um stripe of M6 along its band edge. Over ``u_group_lo`` that
 stripe runs east into the column below the mouth, about 278 more tracks for
 the groups' eastbound wires (20 um at the 0.064 um pitch, less the group's
-own M6 straps), and over both blocks it runs alongside the band. This is the
-change set out for the next run: the stripe in the group's flow, its
-abstract open on M6 there, and the top's global route judged with it.
+own M6 straps), and over both blocks it runs alongside the band.
+
+11 The stripe in the flow
+=========================
+
+The group's flow now closes M6 to its own signals in that stripe after the
+grid is built (``flow/sch_input_group/m6_stripe.tcl``), and the views step
+opens the abstract's M6 obstruction there (``views.tcl``). Built through its
+placement views in ``build/g15`` at six threads, the block read +66.7 ps at
+placement, and its abstract::
+
+   [INFO FLW-9014] M6 stripe: signals kept off M6 from y = 0.000 to 20.000 um over the full width
+   [INFO FLW-9180] abstract: M6 obstructed from y = 20 to 68.063 um only
+
+The top's floorplan stage on those views passed the floorplan check (30
+items, three not judged before placement), with no top supply shape on M1
+to M6 over or within 0.4 um of a group. The block's detailed routing with the
+stripe and the top's global route over it are the next run.

@@ -74,6 +74,7 @@ export PRE_FLOORPLAN_TCL  = $(GROUP_FLOW)/size.tcl
 export FOOTPRINT_TCL      = $(GROUP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(GROUP_FLOW)/scan_swap.tcl
 export PDN_TCL            = $(GROUP_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(GROUP_FLOW)/m6_stripe.tcl
 
 # Rows stop 2 um short of each macro, and the tap cells then fence them.
 export MACRO_ROWS_HALO_X = 2

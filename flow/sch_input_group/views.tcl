@@ -44,6 +44,52 @@ switch $parasitics {
 
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+
+  # The block's own M6 obstructions (m6_stripe.tcl) are room that it leaves
+  # to the top, so the abstract's M6 obstruction, which covers the occupied
+  # area whole, stops at them. Only a stripe across the full width at the
+  # south or north edge is handled. The M6 straps in it are supply pins and
+  # stay in the abstract as such.
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set open_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend open_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  if {[llength $open_boxes]} {
+    set channel [open $::env(VIEW_OUT)]
+    set text [read $channel]
+    close $channel
+    set pattern {(\n    LAYER M6 ;\n     RECT +)([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)( ;)}
+    if {[regexp -all $pattern $text] != 1} {
+      utl::error FLW 9176 "the abstract has no single M6 obstruction to open"
+    }
+    regexp $pattern $text -> head x0 y0 x1 y1 tail
+    foreach box $open_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 > $x0 || $bx1 < $x1} {
+        utl::error FLW 9177 "M6 obstruction ($box) does not span the abstract's M6 obstruction ($x0 $y0 $x1 $y1)"
+      }
+      if {$by0 <= $y0 && $by1 > $y0} {
+        set y0 $by1
+      } elseif {$by1 >= $y1 && $by0 < $y1} {
+        set y1 $by0
+      } else {
+        utl::error FLW 9178 "M6 obstruction ($box) lies at neither edge of the abstract's M6 obstruction"
+      }
+    }
+    if {$y0 >= $y1} {
+      utl::error FLW 9179 "the M6 obstructions leave no M6 obstruction in the abstract"
+    }
+    regsub $pattern $text "\\1[format %g $x0] [format %g $y0] [format %g $x1] [format %g $y1]\\6" text
+    set channel [open $::env(VIEW_OUT) w]
+    puts -nonewline $channel $text
+    close $channel
+    utl::info FLW 9180 [format "abstract: M6 obstructed from y = %g to %g um only" $y0 $y1]
+  }
 } else {
   write_timing_model -library_name sch_input_group -cell_name sch_input_group $::env(VIEW_OUT)
 }
