@@ -249,5 +249,9 @@ placement, and its abstract::
 
 The top's floorplan stage on those views passed the floorplan check (30
 items, three not judged before placement), with no top supply shape on M1
-to M6 over or within 0.4 um of a group. The block's detailed routing with the
-stripe and the top's global route over it are the next run.
+to M6 over or within 0.4 um of a group. The block was then taken through
+its tree and global route in the same folder (run 14t): the tree read +44.0
+ps of setup and +5.5 ps of hold, and global routing converged after three
+extra iterations with no overflow, at 38.1%, with +31.3 ps at SS and +6.0
+ps at FF. The block's detailed routing with the stripe and the top's global
+route over it are the next run.

@@ -38,6 +38,7 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 14c    guadalope_sch       placement        -210.8     -20,039.8   \-       stopped   \-     \-
 14g    sch_input_group     global route     +26.8      \-          +6.0     833       \-     6,069
 14s    sch_input_group     global route     \-         \-          \-       0         \-     6,157
+14t    sch_input_group     global route     +31.3      0.0         +6.0     0         \-     6,168
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -62,7 +63,8 @@ overflow comes from a global route without the tree, stopped after five extra
 iterations. Run 14g is the group's flow to global route with its signals on
 M2 to M5, with setup and hold after the tree. Run 14s is run 14's group
 after the tree with M6 closed in a 20 um stripe along its band edge, routed
-globally for its overflow alone.
+globally for its overflow alone. Run 14t is the group built with that
+stripe in its flow, to global route.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

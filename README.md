@@ -150,8 +150,9 @@ to a cache folder.
   overflowed by 833 in global routing (run 14g); with a 20 um stripe closed
   it routed globally with no overflow at 38.0% (run 14s), which gives the top
   about 278 more eastbound tracks over `u_group_lo`. The group's flow now
-  closes that stripe and its abstract leaves M6 open there; the top has not
-  been routed with it (`runs/14-band-mouth.rst`, sections 8 to 11).
+  closes that stripe and its abstract leaves M6 open there; built so, the
+  group routed globally with no overflow at +31.3 ps (run 14t), and the top
+  has not been routed with it (`runs/14-band-mouth.rst`, sections 8 to 11).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
