@@ -83,7 +83,13 @@ TOP_ORFS_LATE = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) GROUP_VIEWS=$(TOP_VIEWS) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_VIEW_FILES) constraints/guadalope_sch.func.sdc \
+# The top can be built through detailed routing on the group's global-route
+# views (TOP_BUILD_VIEWS=DIR) while the group is still routing, and finished on
+# its final views. The final stage then checks that both abstracts are equal.
+TOP_BUILD_VIEWS ?= $(TOP_VIEWS)
+TOP_BUILD_FILES  = $(addprefix $(TOP_BUILD_VIEWS)/sch_input_group.,lef ss.lib ff.lib tt.lib)
+
+TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_BUILD_FILES) constraints/guadalope_sch.func.sdc \
   $(addprefix flow/guadalope_sch/,config.mk clock.tcl clock_tree.tcl setup.tcl)
 TOP_GRT_IN   = $(TOP_STAMPS)/cts flow/guadalope_sch/route_connect.tcl
 TOP_ROUTE_IN = $(TOP_STAMPS)/global_route
@@ -147,6 +153,7 @@ final-top: route-top
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_FINAL_IN),,$(TOP_RESULTS)/6_final.gds,do-final-top)
 
 do-final-top: kit-libs
+	cmp $(TOP_BUILD_VIEWS)/sch_input_group.lef $(TOP_VIEWS)/sch_input_group.lef
 	$(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS_LATE) do-gds
 	$(call top_timing,6_final.odb,spef,SS,final_slow)
