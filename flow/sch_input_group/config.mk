@@ -84,6 +84,10 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 # ------------------------------------------------------------------------------
 
+# The pin step of global placement places the pins again, and the request
+# pins need M3 as well as M5 on the band edge (floorplan.tcl).
+export IO_PLACER_V = M3 M5
+
 export PLACE_DENSITY        = 0.74
 export POST_GLOBAL_PLACE_TCL = $(GROUP_FLOW)/scan_chains.tcl
 

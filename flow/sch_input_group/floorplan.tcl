@@ -92,12 +92,19 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set south_east [expr {$die_x1 - 2.0}]
 set_io_pin_constraint -region "bottom:[expr {$south_east - 6.0}]-$south_east" \
   -pin_names {core_clk grp_rst_n}
-set_io_pin_constraint -region "bottom:[expr {$south_east - 30.0}]-[expr {$south_east - 8.0}]" \
+set_io_pin_constraint -region "bottom:[expr {$south_east - 20.0}]-[expr {$south_east - 8.0}]" \
   -pin_names [lmap port [get_ports top_match_*] {get_full_name $port}]
 set_io_pin_constraint -region "bottom:2-10" \
   -pin_names [lmap port [get_ports {scan_* test_mode}] {get_full_name $port}]
-set_io_pin_constraint -region "bottom:12-[expr {$south_east - 30.0}]" \
-  -pin_names [lmap port [get_ports {grp_avail* grp_choice* grp_bist* top_cycle_next* top_slot_next*
-    top_credit_ok* top_bist_start}] {get_full_name $port}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+# The 384 request pins run to the matcher east of the band. Placed freely they
+# sat in the band's middle, and their wires overflowed the band where they
+# passed the credit meters' rows (run 15). They take the 21 um next to the
+# grant pins, on M3 and M5, so that they leave the band east of the meters.
+set_io_pin_constraint -region "bottom:[expr {$south_east - 41.0}]-[expr {$south_east - 20.0}]" \
+  -pin_names [lmap port [get_ports {grp_avail* grp_bist*}] {get_full_name $port}]
+set_io_pin_constraint -region "bottom:12-[expr {$south_east - 41.0}]" \
+  -pin_names [lmap port [get_ports {grp_choice* top_cycle_next* top_slot_next* top_credit_ok*
+    top_bist_start}] {get_full_name $port}]
+
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks

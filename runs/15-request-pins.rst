@@ -1,0 +1,101 @@
+=======================================
+15 Request pins at the band's east end
+=======================================
+
+1 Run 15: the top over the group with the M6 stripe
+===================================================
+
+The group was rebuilt from the checkout with its M6 stripe in the flow
+(``build/g16``, eight threads) and gave the figures of run 14t exactly:
++66.7 ps after placement, +44.0 and +5.5 ps after the tree, and no overflow
+at global route (38.08% of the derated capacity) with +31.3 ps at SS and
++6.0 ps at FF. The top was placed on its placement views and taken through
+the tree and global route on its global-route views (``build/t16``, six
+threads). Placement repair went from -613.8 ps to +0.2 ps, and the tree
+left -0.0 ps of setup at SS and +6.0 ps of hold at FF.
+
+Global routing did not converge. The overflow of the congestion reports
+written every five extra iterations stayed between 23,000 and 33,000::
+
+   extra iterations      5        10        15
+   total overflow        25,150   23,005    33,287
+
+and the run was stopped in its seventeenth extra iteration. The report of
+the fifteenth, summed over 20 um columns and 10 um rows (y upward, x
+eastward, overflow per bin)::
+
+   y \ x     60     80     100    120
+   130      126    455     212     85
+   110       60   1641     394      0
+    90       46   1877     445      0
+    70       44   1925     446      0
+    50      100   1211     211      0
+    40      134   9052    6408      0
+
+The band (y 70.2 to 109.6 um) overflows between x = 80 and 110 um, and the
+M6 stripes over both groups (y 50 to 70 and 110 to 130 um), whose capacity
+is three tracks a gcell, overflow beside it. Below the stripe over
+``u_group_lo`` the router put about 260 wires on M6 where the abstract closes
+it (capacity 0). In the band's overflowed gcells between x = 80 and 110 um,
+the nets named most are the credit meters' own (48,982 mentions) and the
+groups' request outputs ``grp_avail1`` to ``grp_avail3`` (12,029).
+
+The credit meters lie evenly along their guide, about 200 um2 of cells in
+each 10 um of x from x = 30 to 105 um. The groups' 384 request pins each lie
+on the band edge from x = 56 to 93 um in the die, in the middle of the
+meters' rows, and all 768 of their wires run east through those rows to the
+matcher in the column. At x = 90 um the band and both stripes hold about
+1,750 tracks against about 2,400 wires.
+
+2 Request pins next to the grant pins
+=====================================
+
+The group's request and BIST status pins were given the 30 um of the band
+edge next to the grant pins (23 to 53 um from the block's east end, on M3 and
+M5, since M5 alone has 313 slots there for 392 pins), and the grant pins the
+15 um east of them. The flow's pin step of global placement places the pins
+again, so ``IO_PLACER_V`` lists both layers. Built so (``build/g17``), the
+request pins lie 82.4 to 100.7 um from the block's west end (87.8 to 106.1 um
+in the die), the block read +99.5 ps after placement, +31.1 and +5.9 ps after
+the tree, and routed globally with no overflow at 38.6% of its capacity, with
++2.9 ps at SS and +6.0 ps at FF (run 15: +31.3 ps).
+
+With the meters' guide ending 55 um short of the band's east end, clear of
+the request pins, the top's placement repair stopped at -120.7 ps with 1,266
+failing endpoints, from -693.9 ps, every one in a bucket of the meters::
+
+   Startpoint: u_xbar_port.xbar_input[58]$_SDFFE_PN0P_
+   Endpoint: u_credit_meter/g_output[14].g_class[4].bucket_level[2]$_DFF_P_
+   -123.3   slack (VIOLATED)
+
+The bucket path runs about 25 cells deep from the crossbar port's served
+input register in the column, and 7,025 of the meters' 9,520 gates lay within
+59 ps of failing, so SLVT on them would take the top's share to 50% against
+the 35% limit. The meters cannot move west of run 14's guide.
+
+With the meters' guide where run 14 had it, ending 40 um short of the band's
+east end (x = 35.2 to 102.8 um), the top on the same group met setup after
+placement (+0.05 ps, from -563.7 ps), its tree left -0.9 ps (TNS -2.3 ps)
+at SS and +5.9 ps of hold at FF, and global routing overflowed far less than
+in run 15::
+
+   extra iterations      5        10
+   total overflow        7,361    7,390
+
+   y \ x     60     80     100
+   110        0    280     125
+    90        0    902     724
+    70        0    957     685
+    50        0      3      16
+
+All of it lay between x = 90 and 110 um, where the meters' last 13 um of rows
+meet the request pins (87.8 to 106.1 um), and the run was stopped in its
+thirteenth extra iteration. West of x = 90 um, where the band holds only the
+meters and their own pins, it had none.
+
+3 Request pins east of the meters
+=================================
+
+The request pins now take the 21 um next to the grant pins (20 to 41 um from
+the block's east end), and the grant pins the 12 um east of them, so that
+they lie east of x = 99.8 um in the die, 3 um short of the meters' last row.
