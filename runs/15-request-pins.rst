@@ -99,3 +99,49 @@ meters and their own pins, it had none.
 The request pins now take the 21 um next to the grant pins (20 to 41 um from
 the block's east end), and the grant pins the 12 um east of them, so that
 they lie east of x = 99.8 um in the die, 3 um short of the meters' last row.
+
+Built so (``build/g18``), the request pins lie 99.8 to 118.1 um from the
+die's west edge, and the block read +105.9 ps after placement, +33.5 and
++5.9 ps after the tree, and routed globally with no overflow at 38.8% of its
+capacity, with +6.0 ps at SS and +6.0 ps at FF. The mean clock latency
+behind its clock port is 272.7 ps at SS (162.9 to 309.1 ps, ``make
+group-latency``), against the 265.5 ps that the top's tree takes.
+
+The top on it (run 15c, ``build/t18``) met setup after placement (+0.14 ps,
+from -569.9 ps), with the matcher loop at -14.1 ps after the SLVT swap and
+23.5% of the top's cells on SLVT. The tree left -1.1 ps (TNS -3.2 ps) at SS
+and, for the first time, hold misses of -9.2 ps at FF (``scan_in[0]`` into
+the BIST's first scan flop, TNS -63.7 ps). Global routing came much closer::
+
+   extra iterations      5      10     15     20
+   total overflow        997    961    678    984
+
+Two gcells at (85, 85) um held 189 and 187 of it, both crossed only by the
+root nets of the clock gates of output 13's five buckets, whose gates and
+root buffers the tree builder had placed within 2.5 um of each other. The
+builder gives every root net double spacing, and the meters have 80 gated
+clocks. The rest lay along the meters' east end, between x = 100 and 110
+um, where the crossbar and rate table wires enter them, one or two tracks a
+gcell.
+
+4 Run 15d: the tree without double-spaced root nets
+===================================================
+
+The tree was built again on run 15c's placement with ``-apply_ndr none``
+(``build/t18n``). Its timing after the tree was that of run 15c, since the
+rule changes only the routes. The gcells at (85, 85) um no longer
+overflowed, and the overflow fell steadily over the router's 30 rounds::
+
+   extra iterations      5      10     15     20     25     30
+   total overflow        862    744    620    681    297    115
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Nearly all of what was left lay in a strip 3 um wide at the meters' east
+end (x = 100 to 103 um), one to three tracks a gcell over the band's height,
+where every eastbound wire of the meters crosses into the column beside the
+first request pins, and in the M6 stripes above and below it::
+
+   M2     13      M4     29      M6     70      total 115
+
+The router now gets 60 rounds, since the overflow was still falling.

@@ -649,7 +649,7 @@ if {$level eq "guadalope_sch"} {
 # The groups stand in the west leg, u_group_hi R0 at the north edge and
 # u_group_lo mirrored (MX) at the south edge, each east of the 4.32 um west
 # strip and west of the notch's core edge. Place snapping may move a block by
-# less than a site.
+# less than a site or the pitch of its pins' tracks.
 if {$level eq "guadalope_sch"} {
   set points [[$block getCoreAreaPolygon] getPoints]
   set core_notch_x $die_x1
@@ -664,6 +664,32 @@ if {$level eq "guadalope_sch"} {
   set site [expr {[llength [$block getRows]] ? [[[lindex [$block getRows] 0] getSite] getWidth] : 0}]
   set strip [expr {round(4.32 * $dbu)}]
 
+  # place_macro puts every pin of a block on a track of its layer, so the
+  # snap can reach the common multiple of those layers' pitches (0.144 um
+  # for pins on M3 and M5).
+  set snap $site
+  set group_inst [$block findInst u_group_hi]
+  if {$group_inst ne "NULL"} {
+    set pitches {}
+    foreach mterm [[$group_inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getDirection] eq "VERTICAL"} { dict set pitches [$layer getPitchX] 1 }
+        }
+      }
+    }
+    set common 1
+    foreach pitch [dict keys $pitches] {
+      set a $common
+      set b $pitch
+      while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+      set common [expr {$common / $a * $pitch}]
+    }
+    set snap [expr {max($site, $common)}]
+  }
+
   foreach {name orient} {u_group_hi R0 u_group_lo MX} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -676,7 +702,7 @@ if {$level eq "guadalope_sch"} {
     if {[$inst getOrient] ne $orient} { lappend problems "orientation [$inst getOrient], $orient expected" }
     if {$name eq "u_group_hi" && abs($y1 - $cy1) > $halo_y} { lappend problems "not on the north edge" }
     if {$name eq "u_group_lo" && abs($y0 - $cy0) > $halo_y} { lappend problems "not on the south edge" }
-    if {abs($x0 - $cx0 - $strip) > $site} {
+    if {abs($x0 - $cx0 - $strip) > $snap} {
       lappend problems [format "west strip %.3f um" [microns [expr {$x0 - $cx0}]]]
     }
     if {$x1 > $core_notch_x} { lappend problems "reaches past the notch's core edge" }

@@ -24,6 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_1
 
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# The builder's double-spaced root nets of the meters' 80 gated clocks met in
+# the band, where global routing overflowed (run 15c), so the tree is built
+# without them. CTS_ARGS replaces the flow's flags, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
+
 # Hold at the group crossings reads a few ps worse in flat timing.
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 0
@@ -31,6 +36,10 @@ export SETUP_SLACK_MARGIN = 0
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# Over the stock 30 rounds of rip-up the overflow fell from 997 to 115, all
+# of it at the credit meters' east end (run 15d), so the router gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_connect.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_connect.tcl
