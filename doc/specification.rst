@@ -1216,30 +1216,40 @@ congestion report: a capacity of 20 in each 0.57 um cell). With blocks of
 73.44 um at 65%, the mouth was 30.78 um, about 1,080 tracks against about
 1,160 group nets and the slot, test and meter nets beside them, and global
 routing of the top did not converge (run 13). At 69% the mouth is 36.72 um,
-about 1,285 tracks. The credit meters sit in the band, next to the groups'
-choice and credit pins, so that their 240 wires to those pins stay out of
-the mouth (run 13 placed them once freely, which filled the mouth's rows,
-and once in the column, which sent their wires through it). Their guide
-ends 40 um short of the mouth. The band of 39.42 um did not route with it
-either: the groups' eastbound wires gather along the band, and global
-routing overflowed where they met the meters' rows, east of x = 70 um (run
-14). At the band's west end the meters missed setup by 211 ps, because their
-buckets also read the crossbar and register ports in the column, and the
-band still overflowed (run 14c). The band is therefore not yet routable on
-this outline.
+about 1,285 tracks.
 
-The block therefore keeps its own signals off M6 in a 20 um stripe along its
-band edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6
-straps, which are its supply pins, remain, and its abstract leaves M6 open
-there. The top's eastbound wires can then run over ``u_group_lo`` below the
-mouth, about 278 more tracks, and over both blocks alongside the band. Run
-14's block with that stripe closed routed globally with no overflow, at
-38.0% of its capacity against 36.1% without (run 14s). With all of M6 taken
-away it overflowed (run 14g). The top has not yet been routed with the
-stripe. The
-routing of the band is judged at global routing before detailed routing
-starts. Group pins on the block's east edge cannot replace the band, because
-``u_group_hi``'s east edge lies 0.14 um from the notch's core edge.
+The credit meters sit in the band, next to the groups' choice and credit
+pins, so that their 240 wires to those pins stay out of the mouth (run 13
+placed them once freely, which filled the mouth's rows, and once in the
+column, which sent their wires through it). Their guide ends 40 um short of
+the mouth. Their buckets also read the crossbar and register ports in the
+column, so the guide cannot move further west: at the band's west end the
+meters missed setup by 211 ps (run 14c), and 15 um west of the present guide
+by 121 ps (run 15a).
+
+The groups' 384 request pins (``grp_avail1`` to ``grp_avail3``) each carry
+one of the 768 wires to the matcher. Placed freely on the band edge, they
+lay in the middle of the meters' rows, and global routing overflowed by
+23,000 to 33,000 where those wires passed the meters (runs 14 and 15). They
+now take the 21 um next to the grant pins on M3 and M5, 20 to 41 um from the
+block's east end, so that they start 3 um east of the meters' last row.
+The overflow then fell to 131 after the router's 30 rounds (run 15c), and
+to 115 with the clock tree's root nets at single spacing (run 15d). What
+remains lies at the meters' east end, where their eastbound wires cross into
+the column.
+
+The block keeps its own signals off M6 in a 20 um stripe along its band
+edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,
+which are its supply pins, remain, and its abstract leaves M6 open there.
+The top's eastbound wires can then run over ``u_group_lo`` below the mouth
+and over both blocks alongside the band. The router gives the stripe three
+tracks in each 0.57 um cell, about 105 over its width (run 15's congestion
+report). Run 14's block with that stripe closed routed globally with no
+overflow, at 38.0% of its capacity against 36.1% without (run 14s). With all
+of M6 taken away it overflowed (run 14g). The routing of the band is judged
+at global routing before detailed routing starts. Group pins on the block's
+east edge cannot replace the band, because ``u_group_hi``'s east edge lies
+0.14 um from the notch's core edge.
 
 The matcher is placed by a guide in a square of the east column against the
 band's east end, level with the band as far as the notch allows. Placed in the

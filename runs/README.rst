@@ -39,6 +39,18 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 14g    sch_input_group     global route     +26.8      \-          +6.0     833       \-     6,069
 14s    sch_input_group     global route     \-         \-          \-       0         \-     6,157
 14t    sch_input_group     global route     +31.3      0.0         +6.0     0         \-     6,168
+15     sch_input_group     global route     +31.3      0.0         +6.0     0         \-     6,168
+15     guadalope_sch       clock tree       -0.0       -0.0        +6.0     \-        \-     \-
+15     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+15a    sch_input_group     global route     +2.9       0.0         +6.0     0         \-     6,174
+15a    guadalope_sch       placement        -120.7     -8,796.8    \-       \-        \-     \-
+15b    guadalope_sch       clock tree       -0.9       -2.3        +5.9     \-        \-     \-
+15b    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+15c    sch_input_group     global route     +6.0       0.0         +6.0     0         \-     6,194
+15c    sch_input_group     detailed route   \-         \-          \-       \-        12,263   \-
+15c    guadalope_sch       clock tree       -1.1       -3.2        -9.2     \-        \-     3,964 (top)
+15c    guadalope_sch       global route     \-         \-          \-       131       \-     \-
+15d    guadalope_sch       global route     \-         \-          \-       115       \-     \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -65,6 +77,15 @@ M2 to M5, with setup and hold after the tree. Run 14s is run 14's group
 after the tree with M6 closed in a 20 um stripe along its band edge, routed
 globally for its overflow alone. Run 14t is the group built with that
 stripe in its flow, to global route.
+Run 15 rebuilds run 14t's group from the checkout and takes the top over it
+to a global route that did not converge (stopped). Runs 15a to 15c move the
+group's request pins to the east end of its band edge: 15a with the meters
+15 um further west (the top stopped after placement), 15b with the meters
+as in run 14, 15c with the request pins clear of them. Run 15c's group row
+under detailed route gives the violations after the router's first pass;
+the routing was not finished in the session. The top's overflow of runs 15c
+and 15d is that left after the router's 30 rounds, and run 15d is run 15c's
+placement with a tree built without double-spaced root nets.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
