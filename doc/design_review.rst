@@ -231,9 +231,11 @@ runs are those of the run table.
        It overflowed at 30.78 um (run 13). The matcher in the band's east end
        missed its loop by 1.7 ns (run 14a) and stays in the column. The block
        is one step lower, so the band is 39.42 um and its mouth 36.72 um, and
-       the credit meters have a guide in the band (section 14.8).
-     - global route of runs 13, 14 and 14c
-     - open: run 14 overflowed where the meters met the eastbound wires
+       the credit meters have a guide in the band (section 14.8). The
+       group's request pins lie at the east end of its band edge, beyond the
+       meters.
+     - global route of runs 13, 14, 14c and 15 to 15d
+     - open: run 15d left 115 of overflow at the meters' east end
    * - 21
      - The drop limit is not shared between the levels, whose drops add.
      - medium

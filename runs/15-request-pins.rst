@@ -145,3 +145,12 @@ first request pins, and in the M6 stripes above and below it::
    M2     13      M4     29      M6     70      total 115
 
 The router now gets 60 rounds, since the overflow was still falling.
+
+5 The group's detailed routing
+==============================
+
+Run 15c's group went on to detailed routing at eight threads. The router's
+first pass ended with 12,263 violations after 36.8 minutes (run 14: 16,366),
+and its second pass stood at 9,591 at 70% when it was stopped, so that the
+landing check could run. The block's final stage, views and sign-off were
+not reached.

@@ -30,14 +30,17 @@ The outline is now held to 39,000 um2 (specification, section 14.8). Run 13
 placed the top on the 216.0 x 179.82 um box with a designed clock tree, SLVT
 on the matcher loop and buffered `test_mode` and `scan_en` trees, but its
 global route did not converge: every group wire to the matcher and the east
-column leaves the band through its east mouth, and the 30.8 um mouth holds
-about 1,080 tracks for about 1,160 wires. Run 14 lowered the group block to
-69.12 um (68.2% planned), which gives a band of 39.4 um and a mouth of 36.7
-um. The group passed global routing with no overflow at +7.4 ps; its
-detailed routing was stopped unfinished (1,805 violations in its fourth
-pass). The top's mouth held, but the band overflowed where the
-credit meters' guide met the groups' eastbound wires; run 14c moves the
-meters to the band's west end (`runs/14-band-mouth.rst`).
+column leaves the band through its east mouth. Run 14 lowered the group
+block to 69.12 um (68.2% planned), which gives a band of 39.4 um and a mouth
+of 36.7 um, and closed M6 to the group's own signals in a 20 um stripe along
+its band edge. The band still overflowed where the groups' 768 request wires
+passed the credit meters' rows (run 15). Run 15c packs the request pins at
+the band edge's east end, beyond the meters, and the top's overflow fell
+from 23,000 to 33,000 to 131; with the clock tree's root nets at single
+spacing it was 115 after the router's 30 rounds (run 15d), all of it at the
+meters' east end (`runs/15-request-pins.rst`). The group routes globally
+with no overflow at +6.0 ps; its detailed routing was stopped in its second
+pass (12,263 violations after the first).
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
@@ -56,21 +59,21 @@ been measured. Runs are numbered as in `runs/README.rst`, and the commit is
 the one with which the run's record first landed. Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% derates and the SDC's uncertainty. The
 routed and signed-off figures are those of runs 10 and 11 on the earlier
-outline. Runs 13 and 14 have not been routed at the top, so their figures
+outline. Runs 13 to 15 have not been routed at the top, so their figures
 come from placement, the clock tree and global routing (estimates).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +7.4 ps at global route (run 14); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -0.5 ps after the tree (run 14); flat -68.9 ps (run 11) | 10, 11, 14 | 7be58a5, 43959c1, f4b8c74 |
-| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); group +6.0 ps at global route, top -11.4 ps after the tree at the rate table's write data (run 14); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 14 | 7be58a5, 43959c1, f4b8c74 |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +6.0 ps at global route (run 15c); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -1.1 ps after the tree (run 15c); flat -68.9 ps (run 11) | 10, 11, 15c | 7be58a5, 43959c1, 9499f68 |
+| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); group +6.0 ps at global route, top -9.2 ps after the tree at `scan_in[0]` into the BIST's first scan flop (run 15c); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 15c | 7be58a5, 43959c1, 9499f68 |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it | 13, 14 | 2938f17, f4b8c74 |
-| Utilization | 50% | 49.6% over the L at placement (hold buffers and the tree still to come; 50.6% after the tree in run 13b), group block 68.0%, band 32.6%, east column 27.5% (run 14) | 14 | f4b8c74 |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it (115 overflow, run 15d) | 13, 15d | 2938f17, 1cde421 |
+| Utilization | 50% | 49.8% over the L at placement (hold buffers and the tree still to come; 50.6% after the tree in run 13b), group block 68.4%, band 32.7%, east column 27.5% (run 15c) | 15c | 9499f68 |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
-| SLVT share | at most 35% of cells | 6.5% over both levels, 20.7% of the top's cells (run 14 at placement); 33.7% of the top's cells after the tree in run 13b | 13, 14 | 2938f17, f4b8c74 |
+| SLVT share | at most 35% of cells | 8.0% over both levels, 25.9% of the top's cells (run 15c at placement); 33.7% of the top's cells after the tree in run 13b | 13, 15c | 2938f17, 9499f68 |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
 | DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11 | 7be58a5, 43959c1 |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
@@ -140,19 +143,14 @@ to a cache folder.
 
 ## Open items
 
-- The top does not route globally on the 39,000 um2 outline (runs 13, 14
-  and 14c). With the group block at 69.12 um the band's mouth held, but the
-  band overflowed where the credit meters' rows met the groups' eastbound
-  wires, and with the meters at the band's west end their setup failed by
-  211 ps. The next change is to give those wires room of their own: the
-  group leaving M6 to the top over a stripe along its band edge, so that the
-  top's M6 runs over the blocks. With all of M6 taken away the group at 69%
-  overflowed by 833 in global routing (run 14g); with a 20 um stripe closed
-  it routed globally with no overflow at 38.0% (run 14s), which gives the top
-  about 278 more eastbound tracks over `u_group_lo`. The group's flow now
-  closes that stripe and its abstract leaves M6 open there; built so, the
-  group routed globally with no overflow at +31.3 ps (run 14t), and the top
-  has not been routed with it (`runs/14-band-mouth.rst`, sections 8 to 11).
+- The top does not yet route globally on the 39,000 um2 outline. With the
+  group's M6 stripe (runs 14s and 14t) and its request pins packed at the
+  east end of its band edge (run 15c), the overflow fell from 23,000 to
+  33,000 to 115 after 30 rounds (run 15d), at the credit meters' east end,
+  where their eastbound wires cross into the column beside the first request
+  pins. The meters cannot move west, since their buckets read the crossbar
+  port in the column (-120.7 ps with the guide 15 um further west, run 15a).
+  The flow now gives the router 60 rounds (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
