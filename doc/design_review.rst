@@ -234,8 +234,8 @@ runs are those of the run table.
        the credit meters have a guide in the band (section 14.8). The
        group's request pins lie at the east end of its band edge, beyond the
        meters.
-     - global route of runs 13, 14, 14c and 15 to 15d
-     - open: run 15d left 115 of overflow at the meters' east end
+     - global route of runs 13, 14, 14c and 15 to 15e
+     - open: run 15e left 41 of overflow at the meters' east end
    * - 21
      - The drop limit is not shared between the levels, whose drops add.
      - medium

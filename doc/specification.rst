@@ -1234,9 +1234,10 @@ lay in the middle of the meters' rows, and global routing overflowed by
 now take the 21 um next to the grant pins on M3 and M5, 20 to 41 um from the
 block's east end, so that they start 3 um east of the meters' last row.
 The overflow then fell to 131 after the router's 30 rounds (run 15c), and
-to 115 with the clock tree's root nets at single spacing (run 15d). What
-remains lies at the meters' east end, where their eastbound wires cross into
-the column.
+to 115 with the clock tree's root nets at single spacing (run 15d), and to
+41 with 60 rounds of rip-up (run 15e). What remains lies at the meters' east
+end, one track over in each gcell of one column, where their eastbound wires
+cross into the column.
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

@@ -58,11 +58,13 @@ again, so ``IO_PLACER_V`` lists both layers. Built so (``build/g17``), the
 request pins lie 82.4 to 100.7 um from the block's west end (87.8 to 106.1 um
 in the die), the block read +99.5 ps after placement, +31.1 and +5.9 ps after
 the tree, and routed globally with no overflow at 38.6% of its capacity, with
-+2.9 ps at SS and +6.0 ps at FF (run 15: +31.3 ps).
++2.9 ps at SS and +6.0 ps at FF (run 15: +31.3 ps). This is run 15a's
+group.
 
 With the meters' guide ending 55 um short of the band's east end, clear of
-the request pins, the top's placement repair stopped at -120.7 ps with 1,266
-failing endpoints, from -693.9 ps, every one in a bucket of the meters::
+the request pins (run 15a, ``build/t17``), the top's placement repair
+stopped at -120.7 ps with 1,266 failing endpoints, from -693.9 ps, every one
+in a bucket of the meters::
 
    Startpoint: u_xbar_port.xbar_input[58]$_SDFFE_PN0P_
    Endpoint: u_credit_meter/g_output[14].g_class[4].bucket_level[2]$_DFF_P_
@@ -74,10 +76,10 @@ input register in the column, and 7,025 of the meters' 9,520 gates lay within
 the 35% limit. The meters cannot move west of run 14's guide.
 
 With the meters' guide where run 14 had it, ending 40 um short of the band's
-east end (x = 35.2 to 102.8 um), the top on the same group met setup after
-placement (+0.05 ps, from -563.7 ps), its tree left -0.9 ps (TNS -2.3 ps)
-at SS and +5.9 ps of hold at FF, and global routing overflowed far less than
-in run 15::
+east end (x = 35.2 to 102.8 um), the top on the same group (run 15b) met
+setup after placement (+0.05 ps, from -563.7 ps), its tree left -0.9 ps (TNS
+-2.3 ps) at SS and +5.9 ps of hold at FF, and global routing overflowed far
+less than in run 15::
 
    extra iterations      5        10
    total overflow        7,361    7,390
@@ -100,11 +102,11 @@ The request pins now take the 21 um next to the grant pins (20 to 41 um from
 the block's east end), and the grant pins the 12 um east of them, so that
 they lie east of x = 99.8 um in the die, 3 um short of the meters' last row.
 
-Built so (``build/g18``), the request pins lie 99.8 to 118.1 um from the
-die's west edge, and the block read +105.9 ps after placement, +33.5 and
-+5.9 ps after the tree, and routed globally with no overflow at 38.8% of its
-capacity, with +6.0 ps at SS and +6.0 ps at FF. The mean clock latency
-behind its clock port is 272.7 ps at SS (162.9 to 309.1 ps, ``make
+Built so (run 15c, ``build/g18``), the request pins lie 99.8 to 118.1 um
+from the die's west edge, and the block read +105.9 ps after placement,
++33.5 and +5.9 ps after the tree, and routed globally with no overflow at
+38.8% of its capacity, with +6.0 ps at SS and +6.0 ps at FF. The mean clock
+latency behind its clock port is 272.7 ps at SS (162.9 to 309.1 ps, ``make
 group-latency``), against the 265.5 ps that the top's tree takes.
 
 The top on it (run 15c, ``build/t18``) met setup after placement (+0.14 ps,
@@ -154,3 +156,42 @@ first pass ended with 12,263 violations after 36.8 minutes (run 14: 16,366),
 and its second pass stood at 9,591 at 70% when it was stopped, so that the
 landing check could run. The block's final stage, views and sign-off were
 not reached.
+
+6 Run 15e: 60 rounds of rip-up
+==============================
+
+With 60 rounds (``GLOBAL_ROUTE_ARGS``), the tree was built again in
+``build/t18n`` and repeated run 15d's figures, and global routing repeated
+run 15d's overflow to its thirtieth round. It went on falling to the 45th
+and then held::
+
+   extra iterations      35     40     45     50     55     60
+   total overflow        106    103    63     62     65     41
+
+   M2      6      M4     10      M6     25      total 41
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 33 overflowed gcells lie in one column between x = 100 and 105 um, the
+meters' east end, from y = 60 to 115 um, each one track over. The nets named
+there are the meters' own (577 of 630 mentions). Detailed routing did not
+start, since the route gate takes no overflow.
+
+7 Not run
+=========
+
+The top's detailed routing, the final stages, views and sign-off at either
+level, flat timing, the drop check and the target check on routed databases
+were not run. The cause of the last overflow points to the cell density in
+the meters' last rows: a partial placement blockage over the guide's east
+end, or a guide that ends 3 um further west, would leave that column more
+of M2 and M4. Neither has been tried.
+
+8 Landing check
+===============
+
+``.ci/run`` on a clean clone of commit ``2356992`` with an empty HOME
+passed in 19 min 32 s (12 steps), and the floorplan check's self-test passed
+its 30 cases in the same clone. The check now lets a block's origin differ
+from the plan by the common pitch of its pins' vertical layers (0.144 um for
+M3 and M5), since ``place_macro`` puts every pin on a track: the groups stand
+at x = 5.47 um against 5.40 um planned.

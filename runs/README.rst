@@ -51,6 +51,7 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 15c    guadalope_sch       clock tree       -1.1       -3.2        -9.2     \-        \-     3,964 (top)
 15c    guadalope_sch       global route     \-         \-          \-       131       \-     \-
 15d    guadalope_sch       global route     \-         \-          \-       115       \-     \-
+15e    guadalope_sch       global route     \-         \-          \-       41        \-     \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -85,7 +86,8 @@ as in run 14, 15c with the request pins clear of them. Run 15c's group row
 under detailed route gives the violations after the router's first pass;
 the routing was not finished in the session. The top's overflow of runs 15c
 and 15d is that left after the router's 30 rounds, and run 15d is run 15c's
-placement with a tree built without double-spaced root nets.
+placement with a tree built without double-spaced root nets. Run 15e is run
+15d with 60 rounds of rip-up.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -37,8 +37,9 @@ its band edge. The band still overflowed where the groups' 768 request wires
 passed the credit meters' rows (run 15). Run 15c packs the request pins at
 the band edge's east end, beyond the meters, and the top's overflow fell
 from 23,000 to 33,000 to 131; with the clock tree's root nets at single
-spacing it was 115 after the router's 30 rounds (run 15d), all of it at the
-meters' east end (`runs/15-request-pins.rst`). The group routes globally
+spacing it was 115 after the router's 30 rounds (run 15d), and 41 after 60
+rounds (run 15e), one track over in each of 33 gcells at the meters' east
+end (`runs/15-request-pins.rst`). The group routes globally
 with no overflow at +6.0 ps; its detailed routing was stopped in its second
 pass (12,263 violations after the first).
 
@@ -70,7 +71,7 @@ come from placement, the clock tree and global routing (estimates).
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it (115 overflow, run 15d) | 13, 15d | 2938f17, 1cde421 |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it (41 overflow, run 15e) | 13, 15e | 2938f17, 9499f68 |
 | Utilization | 50% | 49.8% over the L at placement (hold buffers and the tree still to come; 50.6% after the tree in run 13b), group block 68.4%, band 32.7%, east column 27.5% (run 15c) | 15c | 9499f68 |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
 | SLVT share | at most 35% of cells | 8.0% over both levels, 25.9% of the top's cells (run 15c at placement); 33.7% of the top's cells after the tree in run 13b | 13, 15c | 2938f17, 9499f68 |
@@ -146,11 +147,13 @@ to a cache folder.
 - The top does not yet route globally on the 39,000 um2 outline. With the
   group's M6 stripe (runs 14s and 14t) and its request pins packed at the
   east end of its band edge (run 15c), the overflow fell from 23,000 to
-  33,000 to 115 after 30 rounds (run 15d), at the credit meters' east end,
-  where their eastbound wires cross into the column beside the first request
-  pins. The meters cannot move west, since their buckets read the crossbar
+  33,000 to 115 after 30 rounds (run 15d) and 41 after 60 (run 15e), one
+  track over in each of 33 gcells at the credit meters' east end, where
+  their eastbound wires cross into the column beside the first request pins.
+  The meters cannot move far west, since their buckets read the crossbar
   port in the column (-120.7 ps with the guide 15 um further west, run 15a).
-  The flow now gives the router 60 rounds (`runs/15-request-pins.rst`).
+  Lower cell density in the guide's last rows, or a guide ending 3 um
+  further west, has not been tried (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
