@@ -1190,7 +1190,7 @@ the east column are the top's rows.
      - 68% of its core
    * - matcher band
      - x 5.40 to 142.78, y 70.20 to 109.62
-     - credit meters west of its last 40 um, clamps, the groups' wiring
+     - credit meters west of its last 43 um, clamps, the groups' wiring
      - about a third of its rows
    * - east column
      - x 142.78 to 214.92, y 1.08 to 106.92
@@ -1221,7 +1221,7 @@ about 1,285 tracks.
 The credit meters sit in the band, next to the groups' choice and credit
 pins, so that their 240 wires to those pins stay out of the mouth (run 13
 placed them once freely, which filled the mouth's rows, and once in the
-column, which sent their wires through it). Their guide ends 40 um short of
+column, which sent their wires through it). Their guide ends 43 um short of
 the mouth. Their buckets also read the crossbar and register ports in the
 column, so the guide cannot move further west: at the band's west end the
 meters missed setup by 211 ps (run 14c), and 15 um west of the present guide
@@ -1237,7 +1237,9 @@ The overflow then fell to 131 after the router's 30 rounds (run 15c), and
 to 115 with the clock tree's root nets at single spacing (run 15d), and to
 41 with 60 rounds of rip-up (run 15e). What remains lies at the meters' east
 end, one track over in each gcell of one column, where their eastbound wires
-cross into the column.
+cross into the column. The guide therefore ends at the first request pin,
+3 um further west than in run 15e. Placement met timing there at +0.06 ps
+(run 15f), and its global route has not been run.
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

@@ -195,3 +195,18 @@ its 30 cases in the same clone. The check now lets a block's origin differ
 from the plan by the common pitch of its pins' vertical layers (0.144 um for
 M3 and M5), since ``place_macro`` puts every pin on a track: the groups stand
 at x = 5.47 um against 5.40 um planned.
+
+9 Run 15f: the meters' guide ends at the first request pin
+==========================================================
+
+The meters' guide was made to end 43 um short of the band's east end, at
+x = 99.85 um, level with the groups' first request pin (99.8 um), so that
+the column of gcells that overflowed in run 15e holds none of their rows.
+The top was placed on run 15c's group (``build/t19``, six threads)::
+
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 2521 um2 from (32.18 71.28) to (99.85 108.54) um
+   [INFO FLW-0945] matcher loop setup slack -165.2 ps before, 60.7 ps after
+   [INFO FLW-0946] SLVT share of the top: 20.8% (5842 of 28113 cells)
+
+and placement repair went from -641.7 ps to +0.06 ps, so the 3 um cost no
+setup at placement. Its tree and global route were not run in the session.

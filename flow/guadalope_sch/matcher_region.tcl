@@ -84,11 +84,12 @@ foreach inst $matcher_cells { $group addInst $inst }
 # 13's second placement), their own wires to the groups' credit and choice
 # pins, about 240, crossed the mouth as well, and setup failed in their
 # buckets 100 to 150 um from those pins. They get the band's rows west of its
-# last 40 um instead, next to those pins, which keeps both their wires and
-# their rows out of the mouth. The band still overflowed where their rows met
-# the groups' eastbound wires (run 14), and at the band's west end (run 14c)
-# their paths from the crossbar and register ports missed by 211 ps, so this
-# guide is the better of the two, not a routable one.
+# last 43 um instead, next to those pins, which keeps both their wires and
+# their rows out of the mouth. At the band's west end (run 14c) and 15 um
+# further west (run 15a) their paths from the crossbar and register ports
+# missed by 211 and 121 ps. With the guide 40 um short of the mouth, global
+# routing was left one track over in each gcell of the guide's east end
+# (run 15e), which now stops at the groups' first request pin.
 set meter_cells {}
 set meter_area  0.0
 foreach inst [$block getInsts] {
@@ -101,7 +102,7 @@ if {[llength $meter_cells] == 0} {
   utl::error FLW 923 "no cell of u_credit_meter found"
 }
 
-set mouth_free   40.0
+set mouth_free   43.0
 set band_left    [microns [expr {max([$hi xMin], [$lo xMin])}]]
 set meter_bottom [expr {$core_bottom + ceil(($band_bottom + 1.08 - $core_bottom) / 0.27) * 0.27}]
 set meter_top    [expr {$core_bottom + floor(($band_top - 1.08 - $core_bottom) / 0.27) * 0.27}]

@@ -152,8 +152,9 @@ to a cache folder.
   their eastbound wires cross into the column beside the first request pins.
   The meters cannot move far west, since their buckets read the crossbar
   port in the column (-120.7 ps with the guide 15 um further west, run 15a).
-  Lower cell density in the guide's last rows, or a guide ending 3 um
-  further west, has not been tried (`runs/15-request-pins.rst`).
+  The guide now ends 3 um further west, at the first request pin, which
+  placement met at +0.06 ps (run 15f); its tree and global route have not
+  been run (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
