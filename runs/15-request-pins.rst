@@ -209,4 +209,5 @@ The top was placed on run 15c's group (``build/t19``, six threads)::
    [INFO FLW-0946] SLVT share of the top: 20.8% (5842 of 28113 cells)
 
 and placement repair went from -641.7 ps to +0.06 ps, so the 3 um cost no
-setup at placement. Its tree and global route were not run in the session.
+setup at placement. Its tree was started and stopped unfinished at the end
+of the session, so global routing was not reached.
