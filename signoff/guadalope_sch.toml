@@ -6,14 +6,16 @@ include  = ["signoff/guadalope_sch.limits.toml", "signoff/guadalope_sch.sources.
 design   = "designs/guadalope_sch.json"
 patience = 3
 
-# The group's views come from its own flow; -D views=DIR points at others
+# The group's views and the top's work folder come from the flow's defaults
+# (-D views=DIR -D build=DIR for others)
 [vars]
 views = "build/views"
+build = "build/guadalope_sch"
 
 [files]
-synth = "build/guadalope_sch/results/asap7/guadalope_sch/base/1_2_yosys.v"
-odb   = "build/guadalope_sch/results/asap7/guadalope_sch/base/6_final.odb"
-gds   = "build/guadalope_sch/results/asap7/guadalope_sch/base/6_final.gds"
+synth = "$build/results/asap7/guadalope_sch/base/1_2_yosys.v"
+odb   = "$build/results/asap7/guadalope_sch/base/6_final.odb"
+gds   = "$build/results/asap7/guadalope_sch/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
