@@ -211,3 +211,56 @@ The top was placed on run 15c's group (``build/t19``, six threads)::
 and placement repair went from -641.7 ps to +0.06 ps, so the 3 um cost no
 setup at placement. Its tree was started and stopped unfinished at the end
 of the session, so global routing was not reached.
+
+10 Run 15f: tree and global route
+=================================
+
+The tree was built again from run 15f's placement (``build/t19``, six
+threads, 11.6 minutes). It gave -0.1 ps of setup at SS and -9.1 ps of hold
+at FF, where the crossbar's backpressure inputs reach the matcher's
+free-column registers (``xbar_bp[1]`` to ``u_matcher/column_free[1]``). The
+groups' clock pins stand at 130.8 and 140.6 ps against 133.1 ps planned.
+
+Global routing overflowed more than in run 15e, and the overflow lay inside
+the guide's last 20 um (x = 80 to 100 um) rather than east of it. Every
+gcell named there is horizontal, one or two tracks over, and the nets are
+the meters' own::
+
+   extra iterations      5       10      15      20      25      30
+   run 15e (t18n)        862     744     620     681     297     115
+   run 15f (t19)         2,213   1,857   1,350   626     686     369
+
+   comment: capacity:24 usage:26 overflow:2
+   bbox = (97.4700, 88.9200) - (98.0400, 89.4900) on Layer -
+
+So the guide's position moves the hot column with it, and what is short is
+the band's horizontal capacity under the meters' own wiring at their fill
+of 55%. The run was stopped after 30 rounds.
+
+11 Run 15g: a smaller reserve on M4 and M6
+==========================================
+
+The platform's routing script holds back a quarter of every layer for the
+detailed router (``set_global_routing_layer_adjustment`` of 0.25 from M2
+to M7). In the band, M4 and M6 carry no cell pin, so their reserve serves
+no pin access there. The top's global route now keeps 0.15 on M4 and 0.10
+on M6 (``route_connect.tcl``, which runs ahead of global routing), and
+keeps the platform's 0.25 on M2 and the vertical layers. This adds about
+one track a gcell on each of the two layers.
+
+Run 15f's tree was copied to ``build/t19a`` and routed globally with that
+reserve. The overflow fell to zero in the 37th round::
+
+   extra iterations      5       10      15      20      25      30
+   run 15g (t19a)        471     300     202     167     28      2
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              382593        154418           40.36%             0 /  0 /  0
+   M4              426468        167872           39.36%             0 /  0 /  0
+   M6              352659         75952           21.54%             0 /  0 /  0
+   Total          2326309        651911           28.02%             0 /  0 /  0
+
+This is the first global route of the top on the 39,000 um2 outline with
+no overflow. Detailed routing decides whether the smaller reserve was
+right, and its result is recorded as run 16.
