@@ -16,10 +16,12 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.10
 
 # Legalizer reach
-# Repair buffers long wires along their Steiner trees, some of which cut
-# across a group's corner, and a buffer there can lie more than the
-# legalizer's default reach of 27 um from any free row (DPL-0036 on two of the
-# meters' wire buffers). Legalization in this stage may reach 80 um.
+# A few of the meters' nets are routed round the band across a group's
+# corner, and repair buffers them where they run. The resizer legalizes its
+# new buffers itself, with the legalizer's default reach of 27 um, which two
+# of them over the group exceeded (DPL-0036 in run 15g). Repair is resumed
+# after those cells are legalized with a reach of 80 um, and every later
+# legalization in this stage gets the same reach.
 if {[info procs detailed_placement_stock] eq ""} {
   rename detailed_placement detailed_placement_stock
   proc detailed_placement {args} {
@@ -27,5 +29,20 @@ if {[info procs detailed_placement_stock] eq ""} {
       lappend args -max_displacement {80 80}
     }
     uplevel 1 [list detailed_placement_stock {*}$args]
+  }
+
+  rename repair_design repair_design_stock
+  proc repair_design {args} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      if {![catch {uplevel 1 [list repair_design_stock {*}$args]} message]} {
+        return
+      }
+      if {![string match *DPL-0036* $message]} {
+        error $message
+      }
+      utl::warn FLW 9190 "repair_design stopped on DPL-0036, legalizing with a reach of 80 um (attempt $attempt)"
+      detailed_placement_stock -max_displacement {80 80}
+    }
+    utl::error FLW 9191 "repair_design still stops on DPL-0036 after $attempt attempts"
   }
 }
