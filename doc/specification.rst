@@ -1239,7 +1239,17 @@ to 115 with the clock tree's root nets at single spacing (run 15d), and to
 end, one track over in each gcell of one column, where their eastbound wires
 cross into the column. The guide therefore ends at the first request pin,
 3 um further west than in run 15e. Placement met timing there at +0.06 ps
-(run 15f), and its global route has not been run.
+(run 15f), but the overflow moved with the guide into its last 20 um (369
+after 30 rounds), so the limit is the band's horizontal capacity under the
+meters' own wiring at their fill of 55%.
+
+The top's global route therefore keeps a smaller reserve on M4 (0.15) and
+M6 (0.10) than the platform's 0.25, since neither layer carries a cell pin
+in the band, and keeps 0.25 on M2 and the vertical layers
+(``flow/guadalope_sch/route_connect.tcl``). This adds about one track a
+gcell on each of the two layers. Run 15g, run 15f's tree with that reserve,
+routed globally with no overflow after 37 rounds, at 28.0% of the
+capacity.
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

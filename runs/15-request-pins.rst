@@ -264,3 +264,46 @@ reserve. The overflow fell to zero in the 37th round::
 This is the first global route of the top on the 39,000 um2 outline with
 no overflow. Detailed routing decides whether the smaller reserve was
 right, and its result is recorded as run 16.
+
+12 Run 15g: repair at global routing
+====================================
+
+The repair after global routing stopped in its first step::
+
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  u_credit_meter/wire7499
+   [INFO DPL-0035]  u_credit_meter/wire7502
+   [ERROR DPL-0036] Detailed placement failed.
+
+Both are wire buffers that ``repair_design`` put on meters' nets, and the
+legalization that failed runs inside ``repair_design`` itself, with the
+legalizer's default reach of 500 sites and 100 rows (27 um). About 86 of
+the meters' nets run from buffers in the south half of the east column
+(y = 34 to 55 um) to the band, for example ``net6357`` from ``place6358``
+at (174.7, 33.8) um to ``u_credit_meter/_11759_`` at (91.7, 84.5) um.
+Repaired with placement parasitics, no net needed a buffer. With the
+global route's, the routes that go round the band across
+``u_group_lo``'s northeast corner did, and a buffer placed along such a
+route can lie more than 27 um from any free row.
+
+A wrapper in the stage's hook first gave ``detailed_placement`` a reach of
+80 um, which did not help, since the resizer calls the legalizer directly.
+The stage now resumes ``repair_design`` after such a stop, once the
+stranded buffers are legalized with a reach of 80 um, and every later
+legalization in the stage gets the same reach (``route_connect.tcl``).
+
+13 Targets after the tree
+=========================
+
+The target check (``scripts/check_targets.tcl``) was run on run 15f's tree
+and the group's global route (run 15c)::
+
+   PASS  utilization L              50.4% (16545 of 32825 um2: top 4156, groups 2 x 6194), range 50 to 55%
+   PASS  slvt guadalope_sch         24.3% (7146 of 29395 cells), at most 35%
+   PASS  region matcher band        35.1% (1903 of 5417 um2), range 25 to 60%
+   PASS  region east column         28.3% (2156 of 7628 um2), range 25 to 60%
+   FAIL  layers guadalope_sch       no signal net is routed
+   TARGETS CHECK FAIL (2 of 10 items failed)
+
+The L passes after the tree, where it failed at placement (49.8%, run 15c).
+The layer items need routed databases at both levels.

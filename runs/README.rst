@@ -53,6 +53,9 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 15d    guadalope_sch       global route     \-         \-          \-       115       \-     \-
 15e    guadalope_sch       global route     \-         \-          \-       41        \-     \-
 15f    guadalope_sch       placement        +0.06      0.0         \-       \-        \-     \-
+15f    guadalope_sch       clock tree       -0.1       -0.1        -9.1     \-        \-     \-
+15f    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
+15g    guadalope_sch       global route     \-         \-          \-       0         \-     \-
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -88,8 +91,10 @@ under detailed route gives the violations after the router's first pass;
 the routing was not finished in the session. The top's overflow of runs 15c
 and 15d is that left after the router's 30 rounds, and run 15d is run 15c's
 placement with a tree built without double-spaced root nets. Run 15e is run
-15d with 60 rounds of rip-up. Run 15f moves the meters' guide 3 um west and
-stops at placement.
+15d with 60 rounds of rip-up. Run 15f moves the meters' guide 3 um west, and
+its global route was stopped after 30 rounds at 369. Run 15g is run 15f's
+tree routed globally with a smaller reserve on M4 and M6. Its first repair
+at global routing stopped on two stranded buffers (DPL-0036).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

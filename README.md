@@ -39,9 +39,10 @@ the band edge's east end, beyond the meters, and the top's overflow fell
 from 23,000 to 33,000 to 131; with the clock tree's root nets at single
 spacing it was 115 after the router's 30 rounds (run 15d), and 41 after 60
 rounds (run 15e), one track over in each of 33 gcells at the meters' east
-end (`runs/15-request-pins.rst`). The group routes globally
-with no overflow at +6.0 ps; its detailed routing was stopped in its second
-pass (12,263 violations after the first).
+end. The top's global route now keeps a smaller reserve on M4 and M6, which
+carry no cell pin in the band, and run 15g routed globally with no overflow
+after 37 rounds (`runs/15-request-pins.rst`). The group routes globally
+with no overflow at +6.0 ps.
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
@@ -71,10 +72,10 @@ come from placement, the clock tree and global routing (estimates).
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top does not yet route globally on it (41 overflow, run 15e) | 13, 15e | 2938f17, 9499f68 |
-| Utilization | 50% | 49.8% over the L at placement (hold buffers and the tree still to come; 50.6% after the tree in run 13b), group block 68.4%, band 32.7%, east column 27.5% (run 15c) | 15c | 9499f68 |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top routes globally on it with no overflow (run 15g), not yet in detail | 13, 15g | 2938f17, a7cd01b |
+| Utilization | 50% | 50.4% over the L after the tree (49.8% at placement in run 15c), group block 68.4%, band 35.1%, east column 28.3% (run 15f, target check on the tree's database and the group's global route) | 15c, 15f | 9499f68, 3c32e6e |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
-| SLVT share | at most 35% of cells | 8.0% over both levels, 25.9% of the top's cells (run 15c at placement); 33.7% of the top's cells after the tree in run 13b | 13, 15c | 2938f17, 9499f68 |
+| SLVT share | at most 35% of cells | 7.8% over both levels, 24.3% of the top's cells after the tree (run 15f); 33.7% of the top's cells after the tree in run 13b | 13, 15f | 2938f17, 3c32e6e |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
 | DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11 | 7be58a5, 43959c1 |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
@@ -144,17 +145,14 @@ to a cache folder.
 
 ## Open items
 
-- The top does not yet route globally on the 39,000 um2 outline. With the
-  group's M6 stripe (runs 14s and 14t) and its request pins packed at the
-  east end of its band edge (run 15c), the overflow fell from 23,000 to
-  33,000 to 115 after 30 rounds (run 15d) and 41 after 60 (run 15e), one
-  track over in each of 33 gcells at the credit meters' east end, where
-  their eastbound wires cross into the column beside the first request pins.
-  The meters cannot move far west, since their buckets read the crossbar
-  port in the column (-120.7 ps with the guide 15 um further west, run 15a).
-  The guide now ends 3 um further west, at the first request pin, which
-  placement met at +0.06 ps (run 15f); its tree and global route have not
-  been run (`runs/15-request-pins.rst`).
+- The top has not yet been routed in detail on the 39,000 um2 outline. With
+  the group's M6 stripe (runs 14s and 14t), its request pins packed at the
+  east end of its band edge (run 15c) and a smaller global-route reserve on
+  M4 and M6, the top routed globally with no overflow (run 15g). Its first
+  repair after global routing stopped on two buffers that the resizer put
+  over `u_group_lo`'s corner (DPL-0036), and the stage now resumes the
+  repair after legalizing them with a longer reach
+  (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
