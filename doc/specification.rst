@@ -1248,8 +1248,11 @@ M6 (0.10) than the platform's 0.25, since neither layer carries a cell pin
 in the band, and keeps 0.25 on M2 and the vertical layers
 (``flow/guadalope_sch/route_connect.tcl``). This adds about one track a
 gcell on each of the two layers. Run 15g, run 15f's tree with that reserve,
-routed globally with no overflow after 37 rounds, at 28.0% of the
-capacity.
+routed globally with no overflow after 37 rounds, but only by sending 156
+of the meters' nets round the die (up to 670 um for 29 um of span), and
+setup stood at -2.3 ns in their buckets. The meters' guide is therefore
+sized for a fill of 45%, which starts it about 15 um further west with the
+same east end (run 15h).
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

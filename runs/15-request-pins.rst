@@ -307,3 +307,41 @@ and the group's global route (run 15c)::
 
 The L passes after the tree, where it failed at placement (49.8%, run 15c).
 The layer items need routed databases at both levels.
+
+14 Run 15g: timing at global routing
+====================================
+
+With the resumed repair, ``repair_design`` ran to its end (1,527 s) and
+legalized both stranded buffers with the longer reach::
+
+   [WARNING FLW-9190] repair_design stopped on DPL-0036, legalizing with a reach of 80 um (attempt 1)
+   [INFO DPL-0005] Max displacement: +/- 1481 sites horizontally, +/- 296 rows vertically.
+   Total Placement Failures:          0
+
+Timing repair then started from a setup slack of -2,291 ps at SS on 1,456
+endpoints, all in the meters' buckets::
+
+   [INFO RSZ-0094] Found 1456 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -2291.156 |  -193965.4 | -1597489.1 |   1456 | u_credit_meter/g_output\[14\].g_class\[1\]
+
+The stage was stopped. The same global route, repeated in a session of its
+own on the same tree and written out, shows why. A net from a buffer at
+(134, 81) um to three bucket gates 55 um west of it has a global route of
+424.7 um and 69.8 fF of wire, and 156 nets of two to four pins have a route
+longer than twice their span plus 30 um, 45,000 um of detour in all::
+
+   nets 30290  detour>2x+30: 156 (excess 45149 um)  >3x+60: 92
+      640.6 excess  u_credit_meter/net6097    hpwl    28.6 route   669.2 pins 5
+      578.9 excess  u_credit_meter/net6115    hpwl    43.6 route   622.4 pins 6
+
+So the router reached no overflow by sending the meters' nets round the
+die, and the band is short of horizontal tracks under the meters however
+the reserve is set. The overflow count alone does not judge a global route
+here, and the detour count above is read with it from now on.
+
+15 Run 15h: the meters at 45%
+=============================
+
+The meters' guide keeps its east end and is sized for a fill of 45% in
+place of the matcher's 55% (``matcher_region.tcl``), so that it starts
+about 15 um further west and their wires have a fifth more room.

@@ -93,8 +93,9 @@ and 15d is that left after the router's 30 rounds, and run 15d is run 15c's
 placement with a tree built without double-spaced root nets. Run 15e is run
 15d with 60 rounds of rip-up. Run 15f moves the meters' guide 3 um west, and
 its global route was stopped after 30 rounds at 369. Run 15g is run 15f's
-tree routed globally with a smaller reserve on M4 and M6. Its first repair
-at global routing stopped on two stranded buffers (DPL-0036).
+tree routed globally with a smaller reserve on M4 and M6. It reached no
+overflow by detours of 156 nets, and its repair started from -2,291 ps and
+was stopped, so it has no timing row.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -102,16 +102,20 @@ if {[llength $meter_cells] == 0} {
   utl::error FLW 923 "no cell of u_credit_meter found"
 }
 
+# At the matcher's fill of 55% the meters' own wires needed more horizontal
+# tracks than the band has, and global routing sent 156 of them round the
+# die, up to 670 um for 29 um of span (run 15g). They get 45%.
+set meter_fill   0.45
 set mouth_free   43.0
 set band_left    [microns [expr {max([$hi xMin], [$lo xMin])}]]
 set meter_bottom [expr {$core_bottom + ceil(($band_bottom + 1.08 - $core_bottom) / 0.27) * 0.27}]
 set meter_top    [expr {$core_bottom + floor(($band_top - 1.08 - $core_bottom) / 0.27) * 0.27}]
 set meter_right  [expr {$core_left + floor(($band_right - $mouth_free - $core_left) / 0.054) * 0.054}]
-set meter_length [expr {$meter_area / $matcher_fill / ($meter_top - $meter_bottom)}]
+set meter_length [expr {$meter_area / $meter_fill / ($meter_top - $meter_bottom)}]
 set meter_left   [expr {$core_left + floor(($meter_right - $meter_length - $core_left) / 0.054) * 0.054}]
 if {$meter_left < $band_left} {
   utl::error FLW 924 [format "the credit meters need %.1f um of the band at %.0f%%, %.1f um lie west of its mouth" \
-    $meter_length [expr {100 * $matcher_fill}] [expr {$meter_right - $band_left}]]
+    $meter_length [expr {100 * $meter_fill}] [expr {$meter_right - $band_left}]]
 }
 set meter_box    [list $meter_left $meter_bottom $meter_right $meter_top]
 set meter_space  [expr {($meter_right - $meter_left) * ($meter_top - $meter_bottom)}]

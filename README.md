@@ -39,9 +39,11 @@ the band edge's east end, beyond the meters, and the top's overflow fell
 from 23,000 to 33,000 to 131; with the clock tree's root nets at single
 spacing it was 115 after the router's 30 rounds (run 15d), and 41 after 60
 rounds (run 15e), one track over in each of 33 gcells at the meters' east
-end. The top's global route now keeps a smaller reserve on M4 and M6, which
-carry no cell pin in the band, and run 15g routed globally with no overflow
-after 37 rounds (`runs/15-request-pins.rst`). The group routes globally
+end. With a smaller global-route reserve on M4 and M6, which carry no cell
+pin in the band, run 15g routed globally with no overflow, but only by
+sending 156 of the meters' nets round the die, and setup stood at -2.3 ns
+in their buckets. The meters' guide is now sized for a fill of 45% in
+place of 55% (run 15h, `runs/15-request-pins.rst`). The group routes globally
 with no overflow at +6.0 ps.
 
 The last whole sign-off runs are those of the earlier outline: the group of
@@ -72,7 +74,7 @@ come from placement, the clock tree and global routing (estimates).
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top routes globally on it with no overflow (run 15g), not yet in detail | 13, 15g | 2938f17, a7cd01b |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; the top routes globally on it with no overflow only by detours of 156 nets (run 15g), not yet in detail | 13, 15g | 2938f17, ac33625 |
 | Utilization | 50% | 50.4% over the L after the tree (49.8% at placement in run 15c), group block 68.4%, band 35.1%, east column 28.3% (run 15f, target check on the tree's database and the group's global route) | 15c, 15f | 9499f68, 3c32e6e |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
 | SLVT share | at most 35% of cells | 7.8% over both levels, 24.3% of the top's cells after the tree (run 15f); 33.7% of the top's cells after the tree in run 13b | 13, 15f | 2938f17, 3c32e6e |
@@ -145,14 +147,15 @@ to a cache folder.
 
 ## Open items
 
-- The top has not yet been routed in detail on the 39,000 um2 outline. With
-  the group's M6 stripe (runs 14s and 14t), its request pins packed at the
-  east end of its band edge (run 15c) and a smaller global-route reserve on
-  M4 and M6, the top routed globally with no overflow (run 15g). Its first
-  repair after global routing stopped on two buffers that the resizer put
-  over `u_group_lo`'s corner (DPL-0036), and the stage now resumes the
-  repair after legalizing them with a longer reach
-  (`runs/15-request-pins.rst`).
+- The top does not yet route on the 39,000 um2 outline. With the group's
+  M6 stripe (runs 14s and 14t), its request pins packed at the east end of
+  its band edge (run 15c) and a smaller global-route reserve on M4 and M6,
+  the top routed globally with no overflow (run 15g), but 156 of the credit
+  meters' nets were sent round the die and setup stood at -2.3 ns. The
+  band is short of horizontal tracks under the meters at their fill of 55%,
+  and run 15h places them at 45%. The stage's repair also stopped once on
+  two buffers over `u_group_lo`'s corner (DPL-0036), and it now resumes
+  after legalizing them with a longer reach (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d, which
   still rejects it). The own drop check reads 0.443% and 0.441% in the group
