@@ -133,7 +133,7 @@ set group_target [expr {$target - $::group_internal_latency}]
 set top_pads 0
 while {$top_pads < 4 && [lindex [clock_spread $::clock_group_pins] 1] > $group_target + 6.0} {
   set name clock_top_pad_$top_pads
-  set net [clock_net $name]
+  set net [clock_net clknet_$name]
   set pad [clock_buffer $name $root $net $port_x $port_y]
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $pad} {

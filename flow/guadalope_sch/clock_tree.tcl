@@ -83,8 +83,13 @@ proc clock_centre {iterms} {
 }
 
 # A clock buffer of the tree's own cell, placed at x y
+# A net may not share an instance's name in the written netlist, so the
+# nets of the tree's own buffers are named clknet_ as the builder's are.
 proc clock_buffer {name input output x y} {
   set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 9192 "clock: buffer $name would share a net's name"
+  }
   set master [[ord::get_db] findMaster $::clock_buffer_cell]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
@@ -117,7 +122,7 @@ proc clock_repeaters {name net x0 y0 x1 y1 step_um} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
       set y $y1
     }
-    set output [clock_net ${name}_$index]
+    set output [clock_net clknet_${name}_$index]
     lappend buffers [clock_buffer ${name}_$index $net $output [expr {round($x)}] [expr {round($y)}]]
     set net $output
   }
@@ -213,7 +218,7 @@ proc clock_pad_branch {buffer pins target} {
     set before [expr {[clock_mean_arrival $pins] - $target}]
     if {$before > -6.0} break
     set name "[$buffer getName]_pad_$added"
-    set net [clock_net $name]
+    set net [clock_net clknet_$name]
     set pad [clock_buffer $name [$input getNet] $net $x $y]
     $input disconnect
     $input connect $net

@@ -122,12 +122,15 @@ proc clock_macro_buffers {iterms leaves cluster_um} {
     set parent [[$leaf_buffer findITerm A] getNet]
     set master [$leaf_buffer getMaster]
 
-    while {[$block findInst "clkmacro_$number"] ne "NULL"} { incr number }
+    # A net may not share its instance's name in the written netlist.
+    while {[$block findInst "clkmacro_$number"] ne "NULL" || [$block findNet "clknet_clkmacro_$number"] ne "NULL"} {
+      incr number
+    }
     set name "clkmacro_$number"
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "clknet_$name"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
