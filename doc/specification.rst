@@ -1250,9 +1250,13 @@ in the band, and keeps 0.25 on M2 and the vertical layers
 gcell on each of the two layers. Run 15g, run 15f's tree with that reserve,
 routed globally with no overflow after 37 rounds, but only by sending 156
 of the meters' nets round the die (up to 670 um for 29 um of span), and
-setup stood at -2.3 ns in their buckets. The meters' guide is therefore
-sized for a fill of 45%, which starts it about 15 um further west with the
-same east end (run 15h).
+setup stood at -2.3 ns in their buckets. A guide sized for 45%, 15 um
+longer to the west, did not spread them: the placer kept the meters at 55
+to 60% in the guide's east 70 um, placement ended at -73 ps, and global
+routing overflowed by 4,806 after five rounds (run 15h). The guide is
+therefore sized for 55% again. The meters' own density has to be lowered
+in the placer itself (cell padding or a density of their own), or their
+bucket paths given a register stage, before the band routes.
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

@@ -345,3 +345,31 @@ here, and the detour count above is read with it from now on.
 The meters' guide keeps its east end and is sized for a fill of 45% in
 place of the matcher's 55% (``matcher_region.tcl``), so that it starts
 about 15 um further west and their wires have a fifth more room.
+
+The top was placed in ``build/t20`` (six threads)::
+
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 3080 um2 from (17.17 71.28) to (99.85 108.54) um
+   [INFO FLW-0945] matcher loop setup slack -284.3 ps before, 60.1 ps after
+       final |      35 |    2465 |      178 |      2 |   149 |    +0.1% |  -73.302 |    -2168.2 |   -17836.3 |    572 | u_credit_meter/g_output\[6\].g_class\[4\].bucket_level\[4\]$_DFF_P_/D
+
+Placement repair started from -1,262 ps (run 15f: -641.7 ps) and ended at
+-73.3 ps in the meters' bucket levels, against +0.06 ps in run 15f. The
+tree gave -28.0 ps of setup at SS (TNS -850 ps) and -0.1 ps of hold at FF.
+So the meters' paths pay for the longer guide, as they did when it moved
+west in runs 14c and 15a, and the fill trades setup against the band's
+tracks.
+
+The meters did not spread over the longer guide. The band's cell area by
+10 um of x shows them at 55 to 60% from x = 40 to 100 um, as in run 15f, and
+the guide's first 13 um nearly empty::
+
+   x (um)       20     30     40     50     60     70     80     90     100
+   run 15f      1%     36%    48%    53%    54%    57%    55%    55%    33%
+   run 15h      1%     22%    48%    59%    56%    60%    53%    57%    36%
+
+Global routing overflowed by 4,806 after five rounds and 4,612 after ten,
+2,519 of them between x = 90 and 100 um (run 15f: 2,213 and 1,857). The
+guide is sized for 55% again. The placer keeps a region's cells at its
+own density target wherever the guide leaves room, so the meters' density
+must be set in the placer (padding their cells, or a density of their own),
+or their bucket paths given a register stage, before the band can route.

@@ -56,6 +56,9 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 15f    guadalope_sch       clock tree       -0.1       -0.1        -9.1     \-        \-     \-
 15f    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
 15g    guadalope_sch       global route     \-         \-          \-       0         \-     \-
+15h    guadalope_sch       placement        -73.3      -2,168.2    \-       \-        \-     \-
+15h    guadalope_sch       clock tree       -28.0      -850.0      -0.1     \-        \-     \-
+16     sch_input_group     sign-off         -0.02      -0.02       -41.4    0         0      6,194
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -95,7 +98,10 @@ placement with a tree built without double-spaced root nets. Run 15e is run
 its global route was stopped after 30 rounds at 369. Run 15g is run 15f's
 tree routed globally with a smaller reserve on M4 and M6. It reached no
 overflow by detours of 156 nets, and its repair started from -2,291 ps and
-was stopped, so it has no timing row.
+was stopped, so it has no timing row. Run 15h places the meters at a fill of 45%. Run 16 is run 15c's group
+routed and
+judged by ``signoff``. Its hold figure is that of shift mode at FF, and
+functional hold passed.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -102,10 +102,10 @@ if {[llength $meter_cells] == 0} {
   utl::error FLW 923 "no cell of u_credit_meter found"
 }
 
-# At the matcher's fill of 55% the meters' own wires needed more horizontal
-# tracks than the band has, and global routing sent 156 of them round the
-# die, up to 670 um for 29 um of span (run 15g). They get 45%.
-set meter_fill   0.45
+# A guide sized for 45% did not spread the meters, which the placer kept at
+# 55 to 60% in its east end (run 15h), so the guide stays at the matcher's
+# fill.
+set meter_fill   $matcher_fill
 set mouth_free   43.0
 set band_left    [microns [expr {max([$hi xMin], [$lo xMin])}]]
 set meter_bottom [expr {$core_bottom + ceil(($band_bottom + 1.08 - $core_bottom) / 0.27) * 0.27}]

@@ -1,0 +1,119 @@
+=======================================================
+Run 16: the group routed and signed off on the new band
+=======================================================
+
+Run 16 takes run 15c's group (request pins east of the meters, M6 stripe
+along the band edge) from its global route through detailed routing, the
+final stage and the sign-off (``make route-group final-group
+views-final-group`` with ``GROUP_DIR=build/g18``, eight threads, then
+``signoff run signoff/sch_input_group.toml -D build=build/g18``).
+
+1 Detailed routing
+==================
+
+The router needed eight passes and 3 h 45 min at eight threads (peak
+13.6 GB), against seven passes and 3.1 h in run 07::
+
+   pass          0       1       2       3       4       5       6       7
+   violations    17,253  3,503   3,092   135     13      5       15      0
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first pass left most of its violations on M2 (4,434 end-of-line
+keep-out, 2,567 recheck, 1,353 shorts) and M3 (1,918 spacing, 1,823
+recheck), as in run 07. The flow's final report, with its own extraction,
+gave -0.0 ps of setup at SS and +3.9 ps of hold at FF.
+
+2 Sign-off
+==========
+
+``signoff`` (version 1.6d) judged the final database. The checks that read
+the layout passed, and every check that reads the final netlist stopped in
+Yosys::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   ERROR structure    0 of 1 items passed
+           error run: yosys exited with 1: .../layout/final.v:35240: ERROR: Cannot add cell `\clkmacro_0'
+           because a signal with the same name was already created at .../layout/final.v:3838.7-3838.17!
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 3 of 33352 loaded nets have no or partial parasitics (unrouted or open?): clkmacro_2, clkmacro_1, clkmacro_0
+
+The three buffers that the group's tree stage adds for the head macros'
+clock pins (``flow/lib/clock_leaves.tcl``) drove nets of their own names,
+and Verilog does not allow a net and an instance of one name in a module.
+The same pair of names made the extraction's three nets ambiguous. The
+top's designed tree had seven such pairs (``clock_u_group_lo_0`` and the
+rest, run 15f). Both levels' tree scripts now name these nets
+``clknet_<buffer>``, and ``clock_buffer`` stops on a repeat. The group must
+be built again from its tree stage for the fix to reach a database.
+
+The structure, crossings, equivalence, power and drop checks did not run
+for that reason. Timing and electrical did run, on the extraction with the
+three nets left out::
+
+   FAIL  electrical   8 of 13 items passed
+           fail slew/func/FF: 29 pins over; worst u_occupancy/_14039_/A2 0.3524 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   FAIL  slack        41 of 45 items passed
+           fail setup/func/SS: -1.9e-05 ns (at least 0), cycle[1]$_DFF_P_/QN to
+           g_head[1].u_bank/g_aged[2].g_pair[9].u_pair_gate/u_icg/ENA; 1 of 11124 endpoints miss
+           fail hold/shift/FF: -0.041441 ns (at least 0), top_match_valid[0] to
+           g_head[0].u_bank/u_ram/u_macro/ren_in; 27 of 11123 endpoints miss, by 0.3256 ns in all
+
+So after the rename, the group's open items are 11 to 29 pins in
+``u_occupancy`` at 0.325 to 0.352 ns of slew against 0.32 ns, an
+unbuffered ``scan_out[0]``, setup missed by 0.02 ps on one clock gate's
+enable, and hold in shift mode from ``top_match_valid[0]`` into the head
+macros' read enables (-4.8 ps at SS, -27.7 ps at TT, -41.4 ps at FF). None
+of these was judged before the new floorplan, whose M6 stripe and request
+pins changed the block's routing. The clock slew of the head macros'
+leaf (run 10: 150.2 ps) is given below.
+
+3 Clocks, layout and verdict
+============================
+
+The clock check passed its slew items, so the leaf that clocked the head
+macros in run 10 (150.2 ps at TT against 60 ps) is no longer over, and
+``signoff`` asked for the pending row to be removed::
+
+   FAIL  clocks       10 of 11 items passed
+           fail pending/slew/*: nothing fails under the pending row sch_input_group:clocks:slew/*: remove the row
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 98 windows; --seed draws others
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The macro pairs' own buffers at the leaves' level (from run 14) are what
+changed, and no clock ECO was needed. The run took 26 minutes. Its verdict::
+
+   SIGNOFF FAIL sch_input_group (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, parasitics, slack, clocks, electrical, record; open: mutants, power, ir
+
+The record check compares with run 10's figures in ``runs/signoff.csv``,
+taken on the earlier outline (core 9,054 against 11,255 um2). The final
+abstract differs from the global-route abstract used by the top's build in
+its well and implant obstructions (the filler reaches 68.945 um against
+68.063 um), so the top's final stage, which compares the two files whole,
+would stop on it. Its routing layers and pins are the same.
+
+4 Figures
+=========
+
+The following table gives the group's figures at global routing (run 15c)
+and after routing and sign-off (run 16).
+
+=======================  =============  ==============
+Figure                   Run 15c (GRT)  Run 16 (signoff)
+=======================  =============  ==============
+Setup at SS              +6.0 ps        -0.02 ps
+Hold at FF (func)        +6.0 ps        met
+Hold in shift, FF        \-             -41.4 ps
+Overflow, violations     0              0
+Core area                9,054 um2      9,054 um2
+Wire length              \-             225,760 um
+Clock slew (leaf)        \-             passes
+=======================  =============  ==============

@@ -42,9 +42,12 @@ rounds (run 15e), one track over in each of 33 gcells at the meters' east
 end. With a smaller global-route reserve on M4 and M6, which carry no cell
 pin in the band, run 15g routed globally with no overflow, but only by
 sending 156 of the meters' nets round the die, and setup stood at -2.3 ns
-in their buckets. The meters' guide is now sized for a fill of 45% in
-place of 55% (run 15h, `runs/15-request-pins.rst`). The group routes globally
-with no overflow at +6.0 ps.
+in their buckets. A longer guide for the meters did not spread them (run
+15h, `runs/15-request-pins.rst`). Run 16 routed the group on the new
+floorplan with no violation and judged it with `signoff`, which failed on
+an illegal netlist (a net and a buffer of one name, since fixed in the
+flow) and on small slew and shift-mode hold misses, while its clock slew,
+DRC, LVS and routing passed (`runs/16-group-route-39000.rst`).
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
@@ -68,8 +71,8 @@ come from placement, the clock tree and global routing (estimates).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +3.1 ps (sign-off, run 10), +6.0 ps at global route (run 15c); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -1.1 ps after the tree (run 15c); flat -68.9 ps (run 11) | 10, 11, 15c | 7be58a5, 43959c1, 9499f68 |
-| Hold at FF | 8 ps uncertainty | group +1.7 ps, top +0.8 ps (sign-off); group +6.0 ps at global route, top -9.2 ps after the tree at `scan_in[0]` into the BIST's first scan flop (run 15c); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 15c | 7be58a5, 43959c1, 9499f68 |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group -0.02 ps on one clock gate's enable (sign-off on the new floorplan, run 16), +3.1 ps (sign-off, run 10); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -1.1 ps after the tree (run 15c), -0.1 ps (run 15f); flat -68.9 ps (run 11) | 10, 11, 15c, 15f, 16 | 7be58a5, 43959c1, 9499f68, 3c32e6e, RUN16 |
+| Hold at FF | 8 ps uncertainty | group met in func and -41.4 ps in shift from `top_match_valid[0]` (sign-off, run 16); group +1.7 ps, top +0.8 ps (sign-off, runs 10 and 11); top -9.2 ps after the tree at `scan_in[0]` into the BIST's first scan flop (run 15c); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 15c, 16 | 7be58a5, 43959c1, 9499f68, RUN16 |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
@@ -79,7 +82,7 @@ come from placement, the clock tree and global routing (estimates).
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
 | SLVT share | at most 35% of cells | 7.8% over both levels, 24.3% of the top's cells after the tree (run 15f); 33.7% of the top's cells after the tree in run 13b | 13, 15f | 2938f17, 3c32e6e |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
-| DRC, LVS | no error beyond a stock block's | group 0 violations, LVS passes; top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11 | 7be58a5, 43959c1 |
+| DRC, LVS | no error beyond a stock block's | group 0 violations, DRC and LVS pass on the new floorplan (run 16); top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11, 16 | 7be58a5, 43959c1, RUN16 |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 83% and 85% (open; every survivor changes only values that the interface leaves free) | CI | 980801b |
@@ -152,8 +155,9 @@ to a cache folder.
   its band edge (run 15c) and a smaller global-route reserve on M4 and M6,
   the top routed globally with no overflow (run 15g), but 156 of the credit
   meters' nets were sent round the die and setup stood at -2.3 ns. The
-  band is short of horizontal tracks under the meters at their fill of 55%,
-  and run 15h places them at 45%. The stage's repair also stopped once on
+  band is short of horizontal tracks under the meters at their density of
+  55%. A guide sized for 45% left them as dense (run 15h), so their density
+  must be set in the placer, or their bucket paths given a register stage. The stage's repair also stopped once on
   two buffers over `u_group_lo`'s corner (DPL-0036), and it now resumes
   after legalizing them with a longer reach (`runs/15-request-pins.rst`).
 - `signoff` rejects the locked negative macro power, so power and drop do not
@@ -179,9 +183,16 @@ to a cache folder.
   the tap count of its merged groups are fixed in the flow (designed clock
   tree, SLVT on the matcher loop, test trees, strap cut-back, the groups' tap
   master) but no routed top has shown it yet.
-- Group clock slew at TT (150.2 ps, run 10): the macro pairs now have their
-  own buffers at the leaves' level, which the next routed group is to
-  show. The clock ECO stage `eco-group` is not taken by the final stage.
+- The group of run 16 is routed but not signed off. Its netlist held three
+  buffers and nets of one name (`clkmacro_0` to `2`), which the tree scripts
+  of both levels now avoid, so the group must be built again from its tree
+  stage. Its other misses are 11 to 29 pins in `u_occupancy` at up to
+  0.352 ns of slew against 0.32 ns, an unbuffered `scan_out[0]`, -0.02 ps of
+  setup on one clock gate's enable and -41.4 ps of shift-mode hold at FF
+  from `top_match_valid[0]` into the head macros. Its clock slew now passes
+  (150.2 ps in run 10), without the clock ECO. The group's final abstract
+  differs from its global-route abstract in well and implant obstructions,
+  which the top's final stage compares whole.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
   run passes from zero and all-ones starts, but 5 of 30 random starts stop on
