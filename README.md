@@ -71,8 +71,8 @@ come from placement, the clock tree and global routing (estimates).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group -0.02 ps on one clock gate's enable (sign-off on the new floorplan, run 16), +3.1 ps (sign-off, run 10); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -1.1 ps after the tree (run 15c), -0.1 ps (run 15f); flat -68.9 ps (run 11) | 10, 11, 15c, 15f, 16 | 7be58a5, 43959c1, 9499f68, 3c32e6e, RUN16 |
-| Hold at FF | 8 ps uncertainty | group met in func and -41.4 ps in shift from `top_match_valid[0]` (sign-off, run 16); group +1.7 ps, top +0.8 ps (sign-off, runs 10 and 11); top -9.2 ps after the tree at `scan_in[0]` into the BIST's first scan flop (run 15c); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 15c, 16 | 7be58a5, 43959c1, 9499f68, RUN16 |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group -0.02 ps on one clock gate's enable (sign-off on the new floorplan, run 16), +3.1 ps (sign-off, run 10); top -9.95 ps on 9 matcher endpoints (sign-off, run 11), -1.1 ps after the tree (run 15c), -0.1 ps (run 15f); flat -68.9 ps (run 11) | 10, 11, 15c, 15f, 16 | 7be58a5, 43959c1, 9499f68, 3c32e6e, 5252e68 |
+| Hold at FF | 8 ps uncertainty | group met in func and -41.4 ps in shift from `top_match_valid[0]` (sign-off, run 16); group +1.7 ps, top +0.8 ps (sign-off, runs 10 and 11); top -9.2 ps after the tree at `scan_in[0]` into the BIST's first scan flop (run 15c); flat -39.0 ps at the crossbar backpressure inputs, timed from the mean of both levels' registers | 10, 11, 15c, 16 | 7be58a5, 43959c1, 9499f68, 5252e68 |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
@@ -82,7 +82,7 @@ come from placement, the clock tree and global routing (estimates).
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
 | SLVT share | at most 35% of cells | 7.8% over both levels, 24.3% of the top's cells after the tree (run 15f); 33.7% of the top's cells after the tree in run 13b | 13, 15f | 2938f17, 3c32e6e |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.443% VDD, 0.441% VSS (open); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS | 10, 11 | 7be58a5, 43959c1 |
-| DRC, LVS | no error beyond a stock block's | group 0 violations, DRC and LVS pass on the new floorplan (run 16); top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11, 16 | 7be58a5, 43959c1, RUN16 |
+| DRC, LVS | no error beyond a stock block's | group 0 violations, DRC and LVS pass on the new floorplan (run 16); top DRC passes on 105 of 525 windows, LVS fails on one VDD/VDD_SW short and on the tap count of the merged groups (both fixed in the flow, not yet in a routed top) | 10, 11, 16 | 7be58a5, 43959c1, 5252e68 |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top 90% and 100%; group 83% and 85% (open; every survivor changes only values that the interface leaves free) | CI | 980801b |
