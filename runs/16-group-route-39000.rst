@@ -117,3 +117,19 @@ Core area                9,054 um2      9,054 um2
 Wire length              \-             225,760 um
 Clock slew (leaf)        \-             passes
 =======================  =============  ==============
+
+5 The shift-mode hold misses
+============================
+
+The worst shift-mode hold path at FF ends on a head macro's read enable,
+and its capture clock passes ``clkmacro_2``, whose net had no parasitics::
+
+     4  100.0000    0.0594    0.0718    0.2190 ^ clkmacro_2/Y (BUFx12_ASAP7_75t_L)
+                    0.0445    0.0000    0.2190 ^ g_head[0].u_bank/u_ram/u_macro/rclk (fakeregfile_64x64)
+                                        0.2355   data arrival time
+                                        0.2770   data required time
+
+The buffer is timed against 100 fF in place of its net's load, which
+delays the capture clock by about 72 ps. The misses are therefore expected
+to change once the nets are named apart and extracted. Shift mode gives
+the group's inputs a hold budget of zero, against the functional budgets.
