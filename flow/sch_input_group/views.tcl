@@ -45,6 +45,36 @@ switch $parasitics {
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 
+  # Full-outline obstructions
+  # The occupied area grows with the final stage's filler (to 68.945 um from
+  # 68.063 um at global routing, run 16), and the threshold-voltage implants
+  # with the cells that repair adds. The top is built on the earlier abstract
+  # and finished on the final one, which must be equal. Every obstruction
+  # that spans the block's width therefore covers its height, and only the
+  # routing layers keep obstructions.
+  set channel [open $::env(VIEW_OUT)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    utl::error FLW 9181 "the abstract has no SIZE"
+  }
+  set obs_start [string first "\n  OBS\n" $text]
+  set obs_end   [string first "\n  END\n" $text $obs_start]
+  if {$obs_start < 0 || $obs_end < 0} {
+    utl::error FLW 9182 "the abstract has no obstruction section"
+  }
+  set section [string range $text $obs_start $obs_end]
+  regsub -all {\n +LAYER (?![MV][0-9] ;)[A-Za-z0-9_]+ ;(\n +RECT [^\n]*;)+} $section {} section
+  set pattern "(RECT +)0 \[0-9.\]+ [string map {. \\.} $width] \[0-9.\]+( ;)"
+  set count [regsub -all $pattern $section "\\10 0 $width $height\\2" section]
+  if {$count == 0} {
+    utl::error FLW 9183 "no obstruction of the abstract spans the block's width"
+  }
+  set text [string replace $text $obs_start $obs_end $section]
+  set channel [open $::env(VIEW_OUT) w]
+  puts -nonewline $channel $text
+  close $channel
+
   # The block's own M6 obstructions (m6_stripe.tcl) are room that it leaves
   # to the top, so the abstract's M6 obstruction, which covers the occupied
   # area whole, stops at them. Only a stripe across the full width at the
