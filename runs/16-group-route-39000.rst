@@ -94,11 +94,18 @@ changed, and no clock ECO was needed. The run took 26 minutes. Its verdict::
    crossings, parasitics, slack, clocks, electrical, record; open: mutants, power, ir
 
 The record check compares with run 10's figures in ``runs/signoff.csv``,
-taken on the earlier outline (core 9,054 against 11,255 um2). The final
-abstract differs from the global-route abstract used by the top's build in
-its well and implant obstructions (the filler reaches 68.945 um against
-68.063 um), so the top's final stage, which compares the two files whole,
-would stop on it. Its routing layers and pins are the same.
+taken on the earlier outline (core 9,054 against 11,255 um2).
+
+The final abstract differed from the one that the top is built on. Its
+obstructions reached 68.945 um, where the placement's reached 68.063 um,
+on M1 to M6 as on the implant layers, and it added SLVT implants for the
+cells that repair had swapped. The top's final stage compares both files
+whole and would have stopped on it, and the top's routing could have used
+the strip between them over the block's outer edge. The abstract now
+obstructs the block's whole outline on the routing layers and leaves out
+the implant layers (``views.tcl``). Written again from run 16's placement,
+global-route and final databases, the three abstracts were equal
+(``cmp``), with M6 open from 0 to 20 um as before.
 
 4 Figures
 =========

@@ -190,9 +190,7 @@ to a cache folder.
   0.352 ns of slew against 0.32 ns, an unbuffered `scan_out[0]`, -0.02 ps of
   setup on one clock gate's enable and -41.4 ps of shift-mode hold at FF
   from `top_match_valid[0]` into the head macros. Its clock slew now passes
-  (150.2 ps in run 10), without the clock ECO. The group's final abstract
-  differs from its global-route abstract in well and implant obstructions,
-  which the top's final stage compares whole.
+  (150.2 ps in run 10), without the clock ECO.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
   run passes from zero and all-ones starts, but 5 of 30 random starts stop on
