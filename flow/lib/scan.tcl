@@ -110,9 +110,22 @@ proc scan_stitch_chains {scan_in scan_out {band_um 10.0}} {
       $buffer_in disconnect
       $buffer_in connect $previous
     } else {
+      # A port without its own buffer would meet the last flip-flop's output
+      # net, which also feeds logic (run 16: scan_out[0]), so it gets one.
       set old_net $port_net
       $out_bterm disconnect
-      $out_bterm connect $previous
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+      if {$master eq "NULL"} {
+        utl::error FLW 9070 "scan: no BUFx2_ASAP7_75t_R for [$out_bterm getName]"
+      }
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      set port_box [$out_bterm getBBox]
+      $buffer setLocation [$port_box xMin] [$port_box yMin]
+      $buffer setPlacementStatus PLACED
+      set buffered [odb::dbNet_create $block "scan_out_net_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffered
+      $out_bterm connect $buffered
     }
     if {$old_net ne "NULL"} {
       set ties {}
