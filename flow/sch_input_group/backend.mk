@@ -32,3 +32,8 @@ export POST_CTS_TCL           = $(GROUP_FLOW)/cts_repair.tcl
 # Hold inside the group reads 4 to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 0
+
+# Repair judges slew at SS, but the long nets in u_occupancy are slowest at
+# FF (0.352 ns against 0.32 ns, 0.318 ns at SS in run 16), since their wire
+# dominates. Repair aims a fifth under the limit.
+export SLEW_MARGIN = 20
