@@ -140,3 +140,25 @@ The buffer is timed against 100 fF in place of its net's load, which
 delays the capture clock by about 72 ps. The misses are therefore expected
 to change once the nets are named apart and extracted. Shift mode gives
 the group's inputs a hold budget of zero, against the functional budgets.
+
+6 Changes that follow
+=====================
+
+Each of the group's misses has a change in the flow, which the next routed
+group is to show:
+
+* Name clash: the tree scripts of both levels name their buffers' nets
+  ``clknet_<buffer>``, and ``clock_buffer`` stops on a repeat.
+* Slew in ``u_occupancy``: the worst net (``net4407``, 53 loads on a
+  BUFx24) is slowest at FF, 0.352 ns against 0.325 ns at TT and under
+  0.318 ns at SS, where the flow judged it. Repair after the tree and after
+  global routing now aims 20% under the limit (``SLEW_MARGIN``).
+* ``scan_out[0]``: the port had no buffer of its own before stitching, so
+  the stitch connected it to the last flip-flop's net, which also feeds an
+  inverter. The stitch now gives such a port a buffer (``flow/lib/scan.tcl``).
+* Shift-mode hold: timed through ``clkmacro_2`` at a default load, so it is
+  judged again once the nets carry parasitics.
+* Abstract: the same at every stage (section 3).
+
+The group was started again from synthesis in ``build/g19`` with these
+changes, up to its global-route views.
