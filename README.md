@@ -189,7 +189,10 @@ to a cache folder.
   stage. Its other misses are 11 to 29 pins in `u_occupancy` at up to
   0.352 ns of slew against 0.32 ns, an unbuffered `scan_out[0]`, -0.02 ps of
   setup on one clock gate's enable and -41.4 ps of shift-mode hold at FF
-  from `top_match_valid[0]` into the head macros. Its clock slew now passes
+  from `top_match_valid[0]` into the head macros, timed through a clock
+  buffer whose net had no parasitics. The flow now repairs slew a fifth
+  under the limit and buffers every chain's output port, which no routed
+  group has shown yet. Its clock slew now passes
   (150.2 ps in run 10), without the clock ECO.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
