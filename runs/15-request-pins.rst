@@ -373,3 +373,24 @@ guide is sized for 55% again. The placer keeps a region's cells at its
 own density target wherever the guide leaves room, so the meters' density
 must be set in the placer (padding their cells, or a density of their own),
 or their bucket paths given a register stage, before the band can route.
+
+16 What fills the band's tracks
+===============================
+
+Run 15g's global route, written out, was read for the horizontal guides
+(M2, M4 and M6) inside the guide's last 40 um (x = 60 to 100 um, the band's
+full height), sorted by net::
+
+   meter_internal,M2          33402 um      meter_external,M2     3093 um
+   meter_internal,M4          25602 um      meter_external,M4     1731 um
+   meter_internal,M6          14147 um      meter_external,M6     1016 um
+   other,M2/M4/M6              1302 um
+
+Nets with every pin in the meters take 91% of it, and the groups' and
+matcher's nets that cross the window take under 2%. The window's 65 rows
+of gcells give about 26 horizontal tracks each after the reserve, about
+67,600 um over 40 um, against some 80,000 um of guides (a guide counts its
+whole gcell). So the meters' wiring needs roughly a fifth more room than
+their cells have at 55 to 60%, and neither the guide's end nor the
+request pins decide it. Their density has to come down to about 45% in
+the placer itself.
