@@ -160,5 +160,26 @@ group is to show:
   judged again once the nets carry parasitics.
 * Abstract: the same at every stage (section 3).
 
-The group was started again from synthesis in ``build/g19`` with these
-changes, up to its global-route views.
+7 Run 17: the group built again
+===============================
+
+The group was built again from synthesis with these changes
+(``build/g19``, six threads), up to its global-route views. The stitch
+placed a buffer of its own on each scan output::
+
+   scan_out_buffer_0 BUFx2_ASAP7_75t_R 2646 1620 scan_out_net_0
+   scan_out[0] net scan_out_net_0 iterms 1
+
+The tree's database holds no net and instance of one name (0 found, against
+3 in run 16), with the macro buffers' nets now ``clknet_clkmacro_0`` to
+``2``. Timing and global routing::
+
+   stage          setup (SS)   hold (FF)   overflow
+   clock tree     +3.9 ps      +5.3 ps     \-
+   global route   +6.7 ps      +6.0 ps     0 (38.83%)
+
+   route gate: overflow 0, setup 6.7 ps, hold 6.0 ps
+   ROUTE GATE PASS
+
+Its detailed routing, about four hours at eight threads by run 16, was not
+started in the session.

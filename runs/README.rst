@@ -59,6 +59,7 @@ Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Over
 15h    guadalope_sch       placement        -73.3      -2,168.2    \-       \-        \-     \-
 15h    guadalope_sch       clock tree       -28.0      -850.0      -0.1     \-        \-     \-
 16     sch_input_group     sign-off         -0.02      -0.02       -41.4    0         0      6,194
+17     sch_input_group     global route     +6.7       0.0         +6.0     0         \-     6,185
 =====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -101,7 +102,8 @@ overflow by detours of 156 nets, and its repair started from -2,291 ps and
 was stopped, so it has no timing row. Run 15h places the meters at a fill of 45%. Run 16 is run 15c's group
 routed and
 judged by ``signoff``. Its hold figure is that of shift mode at FF, and
-functional hold passed.
+functional hold passed. Run 17 is the group built again from synthesis with
+the changes that follow run 16, to global route.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
