@@ -113,9 +113,9 @@ global-route and final databases, the three abstracts were equal
 The following table gives the group's figures at global routing (run 15c)
 and after routing and sign-off (run 16).
 
-=======================  =============  ==============
+=======================  =============  ================
 Figure                   Run 15c (GRT)  Run 16 (signoff)
-=======================  =============  ==============
+=======================  =============  ================
 Setup at SS              +6.0 ps        -0.02 ps
 Hold at FF (func)        +6.0 ps        met
 Hold in shift, FF        \-             -41.4 ps
@@ -123,7 +123,7 @@ Overflow, violations     0              0
 Core area                9,054 um2      9,054 um2
 Wire length              \-             225,760 um
 Clock slew (leaf)        \-             passes
-=======================  =============  ==============
+=======================  =============  ================
 
 5 The shift-mode hold misses
 ============================
@@ -175,7 +175,7 @@ The tree's database holds no net and instance of one name (0 found, against
 ``2``. Timing and global routing::
 
    stage          setup (SS)   hold (FF)   overflow
-   clock tree     +3.9 ps      +5.3 ps     \-
+   clock tree     +3.9 ps      +5.3 ps     -
    global route   +6.7 ps      +6.0 ps     0 (38.83%)
 
    route gate: overflow 0, setup 6.7 ps, hold 6.0 ps

@@ -10,57 +10,57 @@ clock tree on, clocks are propagated and hold is at FF. The DRC count needs
 detailed routing and is given as a dash before it, as is overflow before
 global routing.
 
-=====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
-Run    Level               Stage reached    WNS (ps)   TNS (ps)    Hold     Overflow  DRC    Area (um2)
-=====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
-01     sch_input_group     placement        -33.0      -322.8      -2.9     \-        \-     5,916
-02     guadalope_sch       placement        -17.0      -7,128      +10.4    \-        \-     3,416 (top)
-03     sch_input_group     placement        +72.8      0.0         -4.5     \-        \-     6,038
-04     guadalope_sch       placement        -8.3       -160.6      +21.0    \-        \-     2,928 (top)
-05     sch_input_group     placement        +103.4     0.0         -6.6     \-        \-     5,873
-05     guadalope_sch       placement        -4.8       -40.8       +14.7    \-        \-     2,928 (top)
-06     sch_input_group     global route     +2.4       0.0         +6.0     0         \-     6,287
-07     sch_input_group     GDS              +3.1       0.0         +1.7     0         0      6,287
-08     guadalope_sch       global route     -3.1       -5.5        +3.8     stopped   \-     \-
-09     guadalope_sch       global route     -57.6      -3,345.5    +6.0     0         \-     \-
-10     sch_input_group     sign-off         +3.1       0.0         +1.7     0         0      6,227
-11     guadalope_sch       sign-off         -10.0      -29.3       +0.8     0         0      4,136 (top)
-12     sch_input_group     clock ECO        -3.2       -9.0        -4.8     0         0      \-
-13     sch_input_group     global route     +10.2      0.0         +6.0     0         \-     6,242
-13     guadalope_sch       clock tree       0.0        0.0         +6.1     \-        \-     4,136 (top)
-13     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-13b    guadalope_sch       clock tree       -30.7      -3,922.9    +5.9     \-        \-     4,156 (top)
-13b    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-14     sch_input_group     global route     +7.4       0.0         +6.0     0         \-     6,157
-14a    guadalope_sch       placement        -1,734.7   -785,653    \-       \-        \-     \-
-14     guadalope_sch       clock tree       -0.5       -1.4        -11.4    \-        \-     3,961 (top)
-14     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-14c    guadalope_sch       placement        -210.8     -20,039.8   \-       stopped   \-     \-
-14g    sch_input_group     global route     +26.8      \-          +6.0     833       \-     6,069
-14s    sch_input_group     global route     \-         \-          \-       0         \-     6,157
-14t    sch_input_group     global route     +31.3      0.0         +6.0     0         \-     6,168
-15     sch_input_group     global route     +31.3      0.0         +6.0     0         \-     6,168
-15     guadalope_sch       clock tree       -0.0       -0.0        +6.0     \-        \-     \-
-15     guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-15a    sch_input_group     global route     +2.9       0.0         +6.0     0         \-     6,174
-15a    guadalope_sch       placement        -120.7     -8,796.8    \-       \-        \-     \-
-15b    guadalope_sch       clock tree       -0.9       -2.3        +5.9     \-        \-     \-
-15b    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-15c    sch_input_group     global route     +6.0       0.0         +6.0     0         \-     6,194
-15c    sch_input_group     detailed route   \-         \-          \-       \-        12,263   \-
-15c    guadalope_sch       clock tree       -1.1       -3.2        -9.2     \-        \-     3,964 (top)
-15c    guadalope_sch       global route     \-         \-          \-       131       \-     \-
-15d    guadalope_sch       global route     \-         \-          \-       115       \-     \-
-15e    guadalope_sch       global route     \-         \-          \-       41        \-     \-
-15f    guadalope_sch       placement        +0.06      0.0         \-       \-        \-     \-
-15f    guadalope_sch       clock tree       -0.1       -0.1        -9.1     \-        \-     \-
-15f    guadalope_sch       global route     \-         \-          \-       stopped   \-     \-
-15g    guadalope_sch       global route     \-         \-          \-       0         \-     \-
-15h    guadalope_sch       placement        -73.3      -2,168.2    \-       \-        \-     \-
-15h    guadalope_sch       clock tree       -28.0      -850.0      -0.1     \-        \-     \-
-16     sch_input_group     sign-off         -0.02      -0.02       -41.4    0         0      6,194
-17     sch_input_group     global route     +6.7       0.0         +6.0     0         \-     6,185
-=====  ==================  ===============  =========  ==========  =======  ========  =====  ===========
+===  ===============  ==============  ========  =========  =====  ========  ======  ===========
+Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC     Area (um2)
+===  ===============  ==============  ========  =========  =====  ========  ======  ===========
+01   sch_input_group  placement       -33.0     -322.8     -2.9   \-        \-      5,916
+02   guadalope_sch    placement       -17.0     -7,128     +10.4  \-        \-      3,416 (top)
+03   sch_input_group  placement       +72.8     0.0        -4.5   \-        \-      6,038
+04   guadalope_sch    placement       -8.3      -160.6     +21.0  \-        \-      2,928 (top)
+05   sch_input_group  placement       +103.4    0.0        -6.6   \-        \-      5,873
+05   guadalope_sch    placement       -4.8      -40.8      +14.7  \-        \-      2,928 (top)
+06   sch_input_group  global route    +2.4      0.0        +6.0   0         \-      6,287
+07   sch_input_group  GDS             +3.1      0.0        +1.7   0         0       6,287
+08   guadalope_sch    global route    -3.1      -5.5       +3.8   stopped   \-      \-
+09   guadalope_sch    global route    -57.6     -3,345.5   +6.0   0         \-      \-
+10   sch_input_group  sign-off        +3.1      0.0        +1.7   0         0       6,227
+11   guadalope_sch    sign-off        -10.0     -29.3      +0.8   0         0       4,136 (top)
+12   sch_input_group  clock ECO       -3.2      -9.0       -4.8   0         0       \-
+13   sch_input_group  global route    +10.2     0.0        +6.0   0         \-      6,242
+13   guadalope_sch    clock tree      0.0       0.0        +6.1   \-        \-      4,136 (top)
+13   guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+13b  guadalope_sch    clock tree      -30.7     -3,922.9   +5.9   \-        \-      4,156 (top)
+13b  guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+14   sch_input_group  global route    +7.4      0.0        +6.0   0         \-      6,157
+14a  guadalope_sch    placement       -1,734.7  -785,653   \-     \-        \-      \-
+14   guadalope_sch    clock tree      -0.5      -1.4       -11.4  \-        \-      3,961 (top)
+14   guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+14c  guadalope_sch    placement       -210.8    -20,039.8  \-     stopped   \-      \-
+14g  sch_input_group  global route    +26.8     \-         +6.0   833       \-      6,069
+14s  sch_input_group  global route    \-        \-         \-     0         \-      6,157
+14t  sch_input_group  global route    +31.3     0.0        +6.0   0         \-      6,168
+15   sch_input_group  global route    +31.3     0.0        +6.0   0         \-      6,168
+15   guadalope_sch    clock tree      -0.0      -0.0       +6.0   \-        \-      \-
+15   guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+15a  sch_input_group  global route    +2.9      0.0        +6.0   0         \-      6,174
+15a  guadalope_sch    placement       -120.7    -8,796.8   \-     \-        \-      \-
+15b  guadalope_sch    clock tree      -0.9      -2.3       +5.9   \-        \-      \-
+15b  guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+15c  sch_input_group  global route    +6.0      0.0        +6.0   0         \-      6,194
+15c  sch_input_group  detailed route  \-        \-         \-     \-        12,263  \-
+15c  guadalope_sch    clock tree      -1.1      -3.2       -9.2   \-        \-      3,964 (top)
+15c  guadalope_sch    global route    \-        \-         \-     131       \-      \-
+15d  guadalope_sch    global route    \-        \-         \-     115       \-      \-
+15e  guadalope_sch    global route    \-        \-         \-     41        \-      \-
+15f  guadalope_sch    placement       +0.06     0.0        \-     \-        \-      \-
+15f  guadalope_sch    clock tree      -0.1      -0.1       -9.1   \-        \-      \-
+15f  guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
+15g  guadalope_sch    global route    \-        \-         \-     0         \-      \-
+15h  guadalope_sch    placement       -73.3     -2,168.2   \-     \-        \-      \-
+15h  guadalope_sch    clock tree      -28.0     -850.0     -0.1   \-        \-      \-
+16   sch_input_group  sign-off        -0.02     -0.02      -41.4  0         0       6,194
+17   sch_input_group  global route    +6.7      0.0        +6.0   0         \-      6,185
+===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
 Run 11 times the routed top on the routed group's views: setup and hold are
