@@ -49,7 +49,7 @@ an illegal netlist (a net and a buffer of one name, since fixed in the
 flow) and on small slew and shift-mode hold misses, while its clock slew,
 DRC, LVS and routing passed (`runs/16-group-route-39000.rst`). Run 17
 built the group again with the fixes that followed, to a global route with
-no overflow at +6.7 ps and +6.0 ps; its detailed routing has not been run.
+no overflow at +6.7 ps and +6.0 ps. Its detailed routing has not been run.
 
 The last whole sign-off runs are those of the earlier outline: the group of
 run 10 (SIGNOFF OPEN, 25 checks passed) and the top of run 11 (SIGNOFF OPEN,
