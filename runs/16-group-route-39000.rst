@@ -148,7 +148,11 @@ Each of the group's misses has a change in the flow, which the next routed
 group is to show:
 
 * Name clash: the tree scripts of both levels name their buffers' nets
-  ``clknet_<buffer>``, and ``clock_buffer`` stops on a repeat.
+  ``clknet_<buffer>``, and ``clock_buffer`` stops on a repeat. The top's
+  procedures were tried on run 15f's placed database: seven repeaters on
+  ``core_clk`` drove ``clknet_smoke_0`` to ``6``, and a buffer given the
+  name of an existing net stopped with FLW-9192. The top's tree has not
+  been built again with them.
 * Slew in ``u_occupancy``: the worst net (``net4407``, 53 loads on a
   BUFx24) is slowest at FF, 0.352 ns against 0.325 ns at TT and under
   0.318 ns at SS, where the flow judged it. Repair after the tree and after
