@@ -39,7 +39,11 @@ export SETUP_SLACK_MARGIN = 0
 
 # Over the stock 30 rounds of rip-up the overflow fell from 997 to 115, all
 # of it at the credit meters' east end (run 15d), so the router gets 60.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# The nets that it sent round the die to reach no overflow were the meters'
+# bucket nets, the design's most critical (-2,291 ps in run 15g), so the worst
+# tenth of the nets by slack keep their routes in the rip-up rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 \
+  -critical_nets_percentage 10 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_connect.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_connect.tcl

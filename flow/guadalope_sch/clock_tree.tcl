@@ -7,10 +7,10 @@
 # ------------------------------------------------------------------------------
 
 # Mean latency of the group's clock pins (flip-flops and clock gates) behind
-# its clock port at SS, from the group's global route of run 14 (5,269 pins,
-# 166.7 to 283.7 ps). Its pins are clocked this much ahead of the top's flops,
-# and the figure follows the group block.
-set ::group_internal_latency 265.5
+# its clock port at SS, from the group's global route of run 17 (`make
+# group-latency`: 5,269 pins, 169.6 to 296.3 ps). Its pins are clocked this
+# much ahead of the top's flops, and the figure follows the group block.
+set ::group_internal_latency 271.2
 
 set ::clock_buffer_cell BUFx12_ASAP7_75t_L
 

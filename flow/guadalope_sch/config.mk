@@ -90,6 +90,13 @@ export PRE_RESIZE_TCL         = $(TOP_FLOW)/vt_plan.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW)/test_nets.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Buffers that timing-driven placement adds belong to no region, and the
+# placer keeps them off every region's rows, so the meters' and matcher's
+# buffers landed east of their regions (run 19: 994 of the meters' 1,490
+# east of the meters, up to x = 206 um). Placement drops them, and repair
+# buffers those nets after the regions are released.
+export GPL_KEEP_OVERFLOW      = 0
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------

@@ -10,8 +10,12 @@ connect_supplies
 # The platform holds back a quarter of every layer for the detailed router.
 # The credit meters' own wires overflowed the band's horizontal tracks by one
 # or two a gcell (runs 15e and 15f), and M4 and M6 carry no cell pin in the
-# band, so they keep a smaller reserve there. M2 and the vertical layers keep
-# the platform's.
+# band, so they keep a smaller reserve there. With those alone the router
+# reached no overflow only by sending 156 meter nets round the die (run
+# 15g), and spreading the meters cost their buckets 150 ps (run 18), so M2
+# gives up a fifth of its reserve too. The vertical layers keep the
+# platform's.
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.10
 

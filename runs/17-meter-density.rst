@@ -1,0 +1,122 @@
+====================================================
+Runs 18 and 19: the credit meters' density and routes
+====================================================
+
+Run 15g routed the top globally with no overflow, but only by sending 156
+of the credit meters' nets round the die, and its repair started from
+-2,291 ps in their buckets (``runs/15-request-pins.rst``, section 14). Both
+runs here start from the group of run 17 (``build/views19`` for placement,
+``build/views19g`` from the clock tree on) and from the committed flow of
+that run, with the top's tree aiming at the group latency that
+``make group-latency`` measured on run 17's global route::
+
+   [INFO FLW-9175] group latency: 5269 clock pins, mean 271.2 ps (169.6 to 296.3)
+
+against 265.5 ps from run 14's group before.
+
+1 What fills the band's horizontal tracks
+=========================================
+
+The guides of run 15g's global route were read net by net in the band's
+window from x = 60 to 100 um (``guide length`` counts each horizontal
+guide's extent on M2, M4 and M6 in the window). Nets with every pin in
+the meters take 74,272 um over 7,851 nets. By the span of their pins::
+
+   x span      nets    guide length
+   < 5 um      5,096   11,905 um
+   5 to 10       760    7,395 um
+   10 to 20      813   13,534 um
+   20 to 40      723   21,780 um
+   > 40 um       459   19,658 um
+
+More than half of the length is in 1,182 nets that span 20 um or more,
+most of them buffered nets of 10 to 40 pins. They are the meters' shared
+level read and its result: every bucket feeds one 80-way multiplexer, and
+the refilled level goes back to all 80 buckets (``sch_credit_meter``,
+shared level read). Such nets span the meters' row wherever they stand,
+so spreading the meters lowers the cells in a window more than it lowers
+the wiring through it.
+
+2 Run 18: the meters spread by spacers
+======================================
+
+The meters' guide was sized for 45% (17.17 to 99.85 um) and held fixed
+DECAPx2 spacers on 18.2% of its sites during global placement, put in the
+meters' group so that the placer counted them in that region only and
+removed after it. With the spacers the placer's -density of 0.65 allows
+the meters at most 46.8% in any bin::
+
+   [INFO FLW-0925] meter region: 1386 um2 of cells in 3080 um2 from (17.17 71.28) to (99.85 108.54) um
+   [INFO FLW-0928] meter spacers: 6417 of 0.324 um every 1.782 um, 561 um2 (18.2% of the guide), ...
+   [INFO FLW-0930] removed 6417 meter spacers
+
+Cell area in the band by 10 um of x, over the band's 39.4 um (run 15f's
+placement against run 18's)::
+
+   x (um)        20     30     40     50     60     70     80     90
+   run 15f       0.6%   35.9%  47.9%  52.5%  52.7%  56.0%  55.0%  53.8%
+   run 18        26.4%  38.7%  48.7%  48.4%  48.2%  48.3%  43.6%  45.6%
+
+The peak fell from 56.0% to 48.7%, and the meters' buckets lost the
+timing they need. Repair after placement ended at -174.2 ps (1,280
+endpoints) against -43.6 ps in run 15f and +0.06 ps in the same flow
+without spacers (run 15f's successor, build/t21), and the tree's repair
+started at -212.0 ps and stood at -167.7 ps after 540 rounds, all in
+``bucket_level`` registers::
+
+   0* | ... | -212.026 | -21669.8 | -191514.9 | 1281 | u_credit_meter/g_output\[13\].g_class\[1\].bucket_level\[5\]$_D
+ 540* | ... | -167.695 | -18422.0 | -164709.5 | 1281 | u_credit_meter/g_output\[0\].g_class\[4\].bucket_level\[12\]$_D
+
+The run was stopped in the tree stage, and the spacers were taken out of
+the flow. The meters' loop from the buckets through the shared read and
+back is as long as the meters' row, so they must stay compact; the band's
+tracks have to come from elsewhere.
+
+3 Run 19: the compact meters with more M2 and protected critical nets
+=====================================================================
+
+Run 19 places the meters as run 15f did (guide at 55%), and its global
+route keeps a reserve of 0.20 on M2 in place of 0.25 and gives the worst
+tenth of the nets by slack their routes in the rip-up rounds
+(``-critical_nets_percentage 10``). Placement repair ended at +0.004 ps,
+and the tree stage at +0.15 ps in the flow's own view. The global route
+reached no overflow after about 36 rounds, with 417,613 um of wire against
+442,542 um in run 15g::
+
+   round         5      10     15     20     25     30     35
+   run 15g       471    300    202    167    28     2      \-
+   run 19        582    341    207    166    31     8      1
+
+Repair after it started from -1,300.0 ps (run 15g: -2,291.2 ps) in the
+meters' buckets and stood at -962.5 ps after 500 rounds, when the run was
+stopped::
+
+   0* | ... | -1300.000 | -47023.1 | -1148082.6 | 1453 | u_credit_meter/g_output\[15\].g_class\[2\].bucket_level\[13\]$_DFF_P_/D
+
+4 Buffers outside the regions
+=============================
+
+Run 19's placed database showed meter nets that span more than 100 um
+although the meters' guide is 70 um long. ``u_credit_meter/_05054_``
+(an INVx8 at x = 100.1 um with 30 loads) drives meter cells from x = 43.6
+to 72.1 um and also twelve buffers from x = 27.7 to 204.7 um, and
+``u_credit_meter/place3734``, a BUFx12f at x = 191.3 um, drives four
+OAI21 cells at x = 55.9 to 61.3 um. Every such buffer was already there
+after global placement::
+
+   3_3_place_gp.odb   meter buffers 1,490, east of x = 101 um: 994
+   3_place.odb        meter buffers 1,493, east of x = 101 um: 700
+
+The three earlier top placements still in the build cache, run 15f's among
+them, had 927 to 994 such buffers east of x = 101 um after global
+placement.
+
+Timing-driven global placement inserts buffers and keeps them. A new
+buffer belongs to no region, and the placer keeps cells of no region off
+every region's rows, so the meters' buffers (and the matcher's) were
+placed round the regions, in the band's mouth and the east column. Their
+nets run from the meters to the column and back, which explains the
+meters' long bucket paths and much of the band's demand at the guide's
+east end, where runs 15d to 19 all left their overflow. The top's
+placement now discards the placer's buffers (``GPL_KEEP_OVERFLOW = 0``),
+and repair buffers those nets after the regions are released.
