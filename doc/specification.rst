@@ -1238,14 +1238,13 @@ to 115 with the clock tree's root nets at single spacing (run 15d), and to
 41 with 60 rounds of rip-up (run 15e). What remains lies at the meters' east
 end, one track over in each gcell of one column, where their eastbound wires
 cross into the column. The guide therefore ends at the first request pin,
-3 um further west than in run 15e. Placement met timing there at +0.06 ps
-(run 15f), but the overflow moved with the guide into its last 20 um (369
-after 30 rounds), so the limit is the band's horizontal capacity under the
-meters' own wiring at their fill of 55%.
+3 um further west than in run 15e. Placement repair ended at -43.6 ps there
+(run 15f), and the overflow moved with the guide into its last 20 um (369
+after 30 rounds).
 
-The top's global route therefore keeps a smaller reserve on M4 (0.15) and
-M6 (0.10) than the platform's 0.25, since neither layer carries a cell pin
-in the band, and keeps 0.25 on M2 and the vertical layers
+The top's global route keeps a smaller reserve on M2 (0.20), M4 (0.15) and
+M6 (0.10) than the platform's 0.25, since M4 and M6 carry no cell pin in the
+band, and keeps 0.25 on the vertical layers
 (``flow/guadalope_sch/route_connect.tcl``). This adds about one track a
 gcell on each of the two layers. Run 15g, run 15f's tree with that reserve,
 routed globally with no overflow after 37 rounds, but only by sending 156
@@ -1254,9 +1253,22 @@ setup stood at -2.3 ns in their buckets. A guide sized for 45%, 15 um
 longer to the west, did not spread them: the placer kept the meters at 55
 to 60% in the guide's east 70 um, placement ended at -73 ps, and global
 routing overflowed by 4,806 after five rounds (run 15h). The guide is
-therefore sized for 55% again. The meters' own density has to be lowered
-in the placer itself (cell padding or a density of their own), or their
-bucket paths given a register stage, before the band routes.
+therefore sized for 55% again. Spacers that held 18% of the guide's sites
+during global placement did spread them (peak 48.7% against 56.0% per
+10 um), but their buckets then missed by 167.7 ps after the tree (run 18),
+so the meters must stay compact.
+
+The cause of the overflow lay elsewhere. Timing-driven global placement
+inserts buffers and keeps them, and a new buffer belongs to no region, so
+the placer put the meters' 1,490 buffers round their guide, 994 of them
+east of it and up to x = 206 um (run 19). Their nets ran from the meters to
+the column and back, through the guide's east end. The top's placement now
+drops the placer's buffers (``GPL_KEEP_OVERFLOW`` of 0), and repair buffers
+those nets once the regions are released. The meters' nets then span half
+the length (42,077 against 85,025 um summed), and the global route needs no
+rip-up round and 299,987 um of wire against 417,613 um (run 20). The worst
+tenth of the nets by slack also keep their routes in the rip-up rounds
+(``-critical_nets_percentage 10``).
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,

@@ -208,8 +208,8 @@ The top was placed on run 15c's group (``build/t19``, six threads)::
    [INFO FLW-0945] matcher loop setup slack -165.2 ps before, 60.7 ps after
    [INFO FLW-0946] SLVT share of the top: 20.8% (5842 of 28113 cells)
 
-and placement repair went from -641.7 ps to +0.06 ps, so the 3 um cost no
-setup at placement. Its tree was started and stopped unfinished at the end
+and placement repair went from -668.5 ps to -43.6 ps (555 endpoints in
+the meters' buckets, TNS -855.6 ps). Its tree was started and stopped unfinished at the end
 of the session, so global routing was not reached.
 
 10 Run 15f: tree and global route
@@ -352,8 +352,8 @@ The top was placed in ``build/t20`` (six threads)::
    [INFO FLW-0945] matcher loop setup slack -284.3 ps before, 60.1 ps after
        final |      35 |    2465 |      178 |      2 |   149 |    +0.1% |  -73.302 |    -2168.2 |   -17836.3 |    572 | u_credit_meter/g_output\[6\].g_class\[4\].bucket_level\[4\]$_DFF_P_/D
 
-Placement repair started from -1,262 ps (run 15f: -641.7 ps) and ended at
--73.3 ps in the meters' bucket levels, against +0.06 ps in run 15f. The
+Placement repair started from -1,262 ps (run 15f: -668.5 ps) and ended at
+-73.3 ps in the meters' bucket levels, against -43.6 ps in run 15f. The
 tree gave -28.0 ps of setup at SS (TNS -850 ps) and -0.1 ps of hold at FF.
 So the meters' paths pay for the longer guide, as they did when it moved
 west in runs 14c and 15a, and the fill trades setup against the band's

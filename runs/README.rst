@@ -52,7 +52,7 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 15c  guadalope_sch    global route    \-        \-         \-     131       \-      \-
 15d  guadalope_sch    global route    \-        \-         \-     115       \-      \-
 15e  guadalope_sch    global route    \-        \-         \-     41        \-      \-
-15f  guadalope_sch    placement       +0.06     0.0        \-     \-        \-      \-
+15f  guadalope_sch    placement       -43.6     -855.6     \-     \-        \-      \-
 15f  guadalope_sch    clock tree      -0.1      -0.1       -9.1   \-        \-      \-
 15f  guadalope_sch    global route    \-        \-         \-     stopped   \-      \-
 15g  guadalope_sch    global route    \-        \-         \-     0         \-      \-
@@ -60,6 +60,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 15h  guadalope_sch    clock tree      -28.0     -850.0     -0.1   \-        \-      \-
 16   sch_input_group  sign-off        -0.02     -0.02      -41.4  0         0       6,194
 17   sch_input_group  global route    +6.7      0.0        +6.0   0         \-      6,185
+18   guadalope_sch    clock tree      -167.7    -18,422.0  \-     \-        \-      \-
+19   guadalope_sch    global route    -962.5    -44,115.8  \-     0         \-      \-
+20   guadalope_sch    global route    -29.5     -1,566.8   +6.1   0         \-      4,086 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -103,7 +106,11 @@ was stopped, so it has no timing row. Run 15h places the meters at a fill of 45%
 routed and
 judged by ``signoff``. Its hold figure is that of shift mode at FF, and
 functional hold passed. Run 17 is the group built again from synthesis with
-the changes that follow run 16, to global route.
+the changes that follow run 16, to global route. Runs 18 and 19 were
+stopped in their repair, whose figures when stopped are given. Run 18
+spreads the meters with spacers, and run 19 keeps them compact with more
+of M2 for the global route. Run 20 drops the buffers that the placer added
+outside the meters' guide (``runs/17-meter-density.rst``).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
