@@ -185,5 +185,50 @@ The tree's database holds no net and instance of one name (0 found, against
    route gate: overflow 0, setup 6.7 ps, hold 6.0 ps
    ROUTE GATE PASS
 
-Its detailed routing, about four hours at eight threads by run 16, was not
-started in the session.
+8 Run 17: detailed routing and sign-off
+=======================================
+
+Detailed routing ended with no violation after eight passes, in 3 h 17 min
+at eight threads (peak 13.4 GB)::
+
+   pass          0       1       2       3       4       5       6       7
+   violations    17,202  3,698   2,927   159     20      3       3       0
+
+The final stage's report gave -7.3 ps of setup at SS on one endpoint and
++2.3 ps of hold at FF. ``signoff`` 1.6d judged the final database (``-D
+build=build/g19``). Every check that failed on run 16's name clash and
+slew now passes. The first run failed only because the pending rows of
+those misses were still listed, and the rows were then taken out::
+
+   FAIL  structure    6 of 7 items passed
+           fail pending/*: nothing fails under the pending row sch_input_group:structure: remove the row
+   FAIL  electrical   13 of 15 items passed
+           fail pending/slew/*: nothing fails under the pending row sch_input_group:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+   OPEN  slack        41 of 45 items passed
+           fail setup/func/SS: -0.007258 ns (at least 0), g_head[1].u_bank/u_select/pick_position_hot[1]$_SDFF_PP0_/QN
+                to g_head[1].u_bank/u_select/choice_credit[1]$_SDFFE_PN0P_/D; 1 of 11124 endpoints miss
+           fail hold/shift/FF: -0.043234 ns (at least 0), top_match_valid[0] to g_head[0].u_bank/u_ram/u_macro/ren_in;
+                33 of 11123 endpoints miss
+
+The same holds for rtl, crossings, equiv, gatesim and parasitics. Placement,
+grid, macros, size, design, corners, lvs, bench, routing, exceptions,
+constrained, clocks, sdc, coverage and drc pass. Power and drop stop on
+the locked negative macro power as before, and the mutants stay at 25 of
+30.
+
+The setup miss is one path in the class select whose capture clock arrives
+29.6 ps before its launch clock (268.6 against 298.2 ps). The shift-mode
+hold misses are those of run 16 with parasitics on the macro clock nets,
+-9.1, -31.0 and -43.2 ps at SS, TT and FF. Both stand in signoff/pending.
+The hold repair of the group's flow reads the functional constraints only,
+so the shift paths into the head macros' read enables are not repaired.
+
+The figures before and after, from ``signoff``::
+
+   figure              run 16        run 17
+   setup (func, SS)    -0.02 ps      -7.26 ps
+   hold (shift, FF)    -41.4 ps      -43.2 ps
+   slew over 0.32 ns   29 pins       0
+   wire length         225,760 um    226,210 um
+   cell area           4,739.2 um2   4,730.2 um2

@@ -135,7 +135,12 @@ foreach wire [$vdd getSWires] {
       if {[[$via getBottomLayer] getName] ni {M6 M7 M8}} { continue }
       lassign [$box getViaXY] x y
       if {$x < $left - $gap || $x > $right + $gap || $y < $bottom - $gap || $y > $top + $gap} { continue }
-      if {$x < $left + $gap || $x > $right - $gap || $y < $bottom + $gap || $y > $top - $gap} {
+
+      # A via array as wide as a 2 um strap reaches past its centre by 1 um,
+      # and one that crossed the gap shorted a VDD M7 strap (run 20), so only
+      # vias wholly inside the region move.
+      if {[$box xMin] < $left + $gap || [$box xMax] > $right - $gap
+          || [$box yMin] < $bottom + $gap || [$box yMax] > $top - $gap} {
         odb::dbSBox_destroy $box
         continue
       }
@@ -166,7 +171,10 @@ foreach wire [$vdd getSWires] {
       set inner_x0 [expr {max($x0, $left + $gap)}]
       set inner_x1 [expr {min($x1, $right - $gap)}]
       if {$inner_x1 <= $inner_x0} { continue }
-      if {$inside} { odb::dbSBox_create $switched_wire $layer $inner_x0 $y0 $inner_x1 $y1 $shape }
+      if {$inside} {
+        odb::dbSBox_create $switched_wire $layer $inner_x0 [expr {max($y0, $bottom + $gap)}] \
+          $inner_x1 [expr {min($y1, $top - $gap)}] $shape
+      }
       if {$x0 < $left - $gap}  { odb::dbSBox_create $wire $layer $x0 $y0 [expr {$left - $gap}] $y1 $shape }
       if {$x1 > $right + $gap} { odb::dbSBox_create $wire $layer [expr {$right + $gap}] $y0 $x1 $y1 $shape }
     } else {
@@ -176,7 +184,10 @@ foreach wire [$vdd getSWires] {
       set inner_y0 [expr {max($y0, $bottom + $gap)}]
       set inner_y1 [expr {min($y1, $top - $gap)}]
       if {$inner_y1 <= $inner_y0} { continue }
-      if {$inside} { odb::dbSBox_create $switched_wire $layer $x0 $inner_y0 $x1 $inner_y1 $shape }
+      if {$inside} {
+        odb::dbSBox_create $switched_wire $layer [expr {max($x0, $left + $gap)}] $inner_y0 \
+          [expr {min($x1, $right - $gap)}] $inner_y1 $shape
+      }
       if {$y0 < $bottom - $gap} { odb::dbSBox_create $wire $layer $x0 $y0 $x1 [expr {$bottom - $gap}] $shape }
       if {$y1 > $top + $gap}    { odb::dbSBox_create $wire $layer $x0 [expr {$top + $gap}] $x1 $y1 $shape }
     }

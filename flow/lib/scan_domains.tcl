@@ -103,7 +103,25 @@ proc scan_stitch_chain {flops scan_in scan_out} {
     $in_bterm connect $net
   }
   lassign [scan_port_net $in_bterm] port_net buffer_out
-  set previous [expr {$buffer_out ne "" ? [$buffer_out getNet] : $port_net}]
+  if {$buffer_out ne ""} {
+    set previous [$buffer_out getNet]
+  } else {
+    # A port with no load before stitching has no buffer of its own, and
+    # would meet the first flop directly (run 20: scan_in[3]), so it gets one.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      utl::error FLW 9071 "scan: no BUFx2_ASAP7_75t_R for $scan_in"
+    }
+    regsub -all {[^A-Za-z0-9]+} $scan_in _ suffix
+    set buffer [odb::dbInst_create $block $master "input_buffer_[string trim $suffix _]"]
+    set port_box [$in_bterm getBBox]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "input_net_[string trim $suffix _]"]
+    [$buffer findITerm Y] connect $previous
+    utl::info FLW 9072 "scan: $scan_in buffered by [$buffer getName]"
+  }
 
   # Flop to flop
   foreach inst $flops {
