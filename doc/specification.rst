@@ -1268,7 +1268,8 @@ those nets once the regions are released. The meters' nets then span half
 the length (42,077 against 85,025 um summed), and the global route needs no
 rip-up round and 299,987 um of wire against 417,613 um (run 20). The worst
 tenth of the nets by slack also keep their routes in the rip-up rounds
-(``-critical_nets_percentage 10``).
+(``-critical_nets_percentage 10``). Run 20 then routed in detail with no
+violation, and its layout passes the sign-off's DRC.
 
 The block keeps its own signals off M6 in a 20 um stripe along its band
 edge (``flow/sch_input_group/m6_stripe.tcl``), where only its M6 straps,
@@ -1313,7 +1314,11 @@ placement, the combinational cells of ``u_matcher`` that lie on a path from a
 matcher register to a matcher register and come within 5% of the period
 (59 ps) of failing are put on SLVT, because the iteration loop closes every
 clock. The share of SLVT cells is held to 35% over both levels by the target
-check.
+check. Since placement drops its own buffers (section 14.8), the plan runs
+on unbuffered nets, finds every loop cell within the margin and puts all of
+them on SLVT (7,461 cells, 30.0% of the top's cells at global routing in run
+20, against 23.5% before). The share stays under the ceiling, and a plan
+run after the first repair would pick fewer cells.
 
 15. Budgets
 ===========

@@ -174,3 +174,63 @@ Global placement now has the matcher loop's threshold-voltage plan run on
 unbuffered nets. It finds every loop cell within 59 ps of failing and
 swaps all 7,461 of them to SLVT (6,576 in run 15d), and the top's SLVT
 share is 30.0% at global route against the ceiling of 35%.
+
+6 Run 20: detailed routing and sign-off
+=======================================
+
+Detailed routing of run 20 ended with no violation after eight passes, in
+35 min at six threads (peak 7.7 GB)::
+
+   pass          0       1       2       3       4       5       6       7
+   violations    11,357  2,207   1,715   57      4       3       3       0
+
+The final stage read the group's final views of run 17, whose abstract is
+equal to the one the top was built on (``cmp`` passed). Its report gave
+-16.2 ps of setup at SS and -14.1 ps of hold at FF. ``signoff`` 1.6d
+(``-D build=build/t24 -D views=build/views19f``) passed placement, size,
+grid, design, structure, crossings, macros, equiv, parasitics, corners,
+bench, coverage, gatesim, clocks, constrained, exceptions, sdc, rtl, drc
+and mutants. The misses::
+
+   FAIL  electrical   6 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+           fail slew/func/SS: 89 pins over; worst u_matcher/_20129_/A 0.4073 ns (at most 0.32)
+   FAIL  slack        43 of 48 items passed
+           fail hold/func/FF: -0.00673 ns (at least 0), xbar_bp[11] to u_matcher/column_free[11]$_SDFF_PN1_/D;
+                3 of 7639 endpoints miss
+           fail setup/func/SS: -0.016152 ns (at least 0), u_xbar_port.xbar_input[16]$_SDFFE_PN0P_/QN to
+                u_credit_meter/g_output[4].g_class[0].bucket_level[6]$_DFF_P_/D; 49 of 7644 endpoints miss
+   OPEN  routing      5 of 6 items passed
+           fail shorts: 1 shorts: VDD to VDD_SW on M7 at 7.480 109.160 um
+   FAIL  lvs          6 of 8 items passed
+           fail pending/wells: nothing fails under the pending row guadalope_sch:lvs:wells: remove the row
+   FAIL  levels       0 of 1 items passed
+           fail sch_input_group: no run of its own has judged this GDS
+   FAIL  goals        2 of 3 items passed
+           fail pending/die_area_um2: nothing fails under the pending row guadalope_sch:goals:die_area_um2: remove the row
+
+The outline (38,841 um2) and the merged groups' wells now pass, and their
+rows were taken out. The record rows still held run 11's figures, and
+the top was run again with ``--record``.
+
+* Setup: the meters' buckets read the crossbar port's registers, whose
+  clock arrives 69 ps after the buckets' gated clocks (418.8 against
+  349.8 ps at SS). The loop through the shared level read fills the rest
+  of the period. This needs the tree to clock the crossbar port's
+  registers no later than the meters, or the ECO stage.
+* Hold: the flow read +6.1 ps on these inputs with both corners in one
+  session, where the reference register of the port budgets differs from
+  the one that one corner picks.
+* Slew: the top's repair aimed at the limit itself. It now aims a fifth
+  under it (``SLEW_MARGIN``), as the group's does.
+* ``scan_in[3]``: chain 3's input had no load before stitching and so no
+  buffer, and the stitch put its first flop straight on the port. The
+  stitch now buffers such an input (``flow/lib/scan_domains.tcl``), which
+  the scan self-test shows on its small netlists.
+* Short: pdngen's via arrays on the 2 um M8 straps reach 1 um past their
+  centre. One whose centre lay inside ``u_group_hi``'s 0.4 um edge gap
+  moved to VDD_SW and reached a VDD M7 strap. Switched straps and vias now
+  stay wholly inside the block. The floorplan of a copy (``build/t25``)
+  holds no VDD_SW shape in the gap, against 49 in run 20.
+
+The last three are in the flow and have not been shown on a routed top.

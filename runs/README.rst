@@ -63,6 +63,8 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 18   guadalope_sch    clock tree      -167.7    -18,422.0  \-     \-        \-      \-
 19   guadalope_sch    global route    -962.5    -44,115.8  \-     0         \-      \-
 20   guadalope_sch    global route    -29.5     -1,566.8   +6.1   0         \-      4,086 (top)
+17   sch_input_group  sign-off        -7.26     -7.26      -43.2  0         0       6,135
+20   guadalope_sch    sign-off        -16.2     -332.6     -6.7   0         0       4,009 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -110,7 +112,10 @@ the changes that follow run 16, to global route. Runs 18 and 19 were
 stopped in their repair, whose figures when stopped are given. Run 18
 spreads the meters with spacers, and run 19 keeps them compact with more
 of M2 for the global route. Run 20 drops the buffers that the placer added
-outside the meters' guide (``runs/17-meter-density.rst``).
+outside the meters' guide (``runs/17-meter-density.rst``). The sign-off
+rows of runs 17 and 20 give ``signoff``'s figures, with the group's hold in
+shift mode at FF and the top's in functional mode at FF, and their area
+is ``signoff``'s cell area with the macros' outlines added.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -33,6 +33,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 0
 
+# Routed, 89 pins in u_matcher read up to 0.407 ns of slew at SS against
+# 0.32 ns (run 20), so repair aims a fifth under the limit, as the group's.
+export SLEW_MARGIN = 20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
