@@ -224,6 +224,12 @@ hold misses are those of run 16 with parasitics on the macro clock nets,
 The hold repair of the group's flow reads the functional constraints only,
 so the shift paths into the head macros' read enables are not repaired.
 
+With those rows taken out and the figures recorded (``--record``), the
+next run gives::
+
+   PASS  record       15 of 15 items passed
+   SIGNOFF OPEN sch_input_group (not signed off): 24 passed; open: mutants, power, ir, slack
+
 The figures before and after, from ``signoff``::
 
    figure              run 16        run 17

@@ -211,11 +211,16 @@ and mutants. The misses::
 
 The outline (38,841 um2) and the merged groups' wells now pass, and their
 rows were taken out. The record rows still held run 11's figures, and
-the top was run again with ``--record``.
+the top was run again with ``--record`` once the misses below were listed::
+
+   SIGNOFF OPEN guadalope_sch (not signed off): 22 passed; open: routing, power, ir, lvs, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check stays open while the group's own run is OPEN.
 
 * Setup: the meters' buckets read the crossbar port's registers, whose
-  clock arrives 69 ps after the buckets' gated clocks (418.8 against
-  349.8 ps at SS). The loop through the shared level read fills the rest
+  clock arrives 59 ps after the buckets' gated clocks in the final
+  database (409.2 against 349.8 ps at SS). The loop through the shared level read fills the rest
   of the period. This needs the tree to clock the crossbar port's
   registers no later than the meters, or the ECO stage.
 * Hold: the flow read +6.1 ps on these inputs with both corners in one
@@ -234,3 +239,35 @@ the top was run again with ``--record``.
   holds no VDD_SW shape in the gap, against 49 in run 20.
 
 The last three are in the flow and have not been shown on a routed top.
+
+7 Own checks on runs 17 and 20
+==============================
+
+The project's own checks were run on the final databases of both levels
+and on the sign-off's netlists and extraction::
+
+   make sim-netlist      NETLIST SCAN PASS (chains ff, 2758 cycles)
+                         NETLIST SIM clamp PASS, powerup PASS, bist PASS
+   make check-targets    TARGETS CHECK PASS (10 items): L 50.1%, SLVT 9.2% over
+                         both levels and 30.0% in the top, no signal above M7
+                         (top) or M6 (group)
+   make ir-drop          group IR DROP PASS: VSS 0.244%, VDD 0.227% at full load (0.4%)
+                         top IR DROP PASS: VSS 1.009%, VDD_SW 0.993%, VDD 0.877% (2.0%)
+   make flat-timing      FLAT TIMING FAIL (7 findings)
+
+Flat timing, slack in ps::
+
+   mode   corner  setup_wns  setup_tns  setup_fail  hold_wns  hold_tns  hold_fail
+   func   ss      -16.2      -347.1     51          -4.4      -5.2      2
+   func   tt      154.5      0.0        0           -17.9     -82.6     9
+   func   ff      211.9      0.0        0           -23.5     -178.7    14
+   shift  ss      975.3      0.0        0           -4.4      -5.2      2
+   shift  tt      1242.7     0.0        0           -17.9     -82.6     9
+   shift  ff      1393.0     0.0        0           -23.5     -178.7    14
+
+The setup misses are the top's meter buckets, as in its sign-off. The
+worst hold misses are the crossbar backpressure inputs into
+``u_matcher/column_free``, which flat timing refers to the mean of both
+levels' registers. Against run 11 (-68.9 ps and -39.0 ps), the misses into
+the groups' head register files are gone. The hand-off package was not
+built in this session.

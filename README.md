@@ -39,7 +39,8 @@ placement kept about 1,500 buffers of the meters' nets and placed them
 outside the meters' guide, up to 100 um east of it. With the placer's
 buffers dropped, the meters' nets are half as long, the global route needs
 no rip-up round, and detailed routing ended with no violation in 35 min
-(`runs/17-meter-density.rst`). Its sign-off leaves setup of -16.2 ps on 49
+(`runs/17-meter-density.rst`). `signoff` judges it SIGNOFF OPEN, with DRC,
+mutants and 20 other checks passing. It leaves setup of -16.2 ps on 49
 meter endpoints, hold of -6.7 ps at FF on three crossbar backpressure
 inputs, slew over the limit on 89 matcher pins, one unbuffered scan input
 and one VDD to VDD_SW short at `u_group_hi`'s corner. The last three are
@@ -75,13 +76,13 @@ its typical-only timing view and are estimates.
 | Utilization | 50% | 50.1% over the L, group block 68.3%, band 34.2%, east column 28.0% (run 20, target check at global route) | 20 | 760898b |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
 | SLVT share | at most 35% of cells | 9.2% over both levels, 30.0% of the top's cells, 0.4% of the group's (run 20, target check at global route) | 20 | 760898b |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.227% VDD, 0.244% VSS (run 17); top 0.76% VDD, 0.76% VDD_SW, 1.09% VSS (run 11) | 11, 17 | 43959c1, fca9247 |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.227% VDD, 0.244% VSS (run 17); top 0.877% VDD, 0.993% VDD_SW, 1.009% VSS (run 20), all at full load | 17, 20 | fca9247, 760898b |
 | DRC, LVS | no error beyond a stock block's | group DRC, LVS and routing pass (sign-off, run 17); top DRC passes, LVS and routing fail on one VDD to VDD_SW via at `u_group_hi`'s corner, fixed in the flow and not yet in a routed top (sign-off, run 20) | 17, 20 | fca9247, 760898b |
 | Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
 | Mutants | 85% of 30, 70% of 20 in control logic | top passes (sign-off, run 20); group 83% and 85% (open; every survivor changes only values that the interface leaves free) | CI, 20 | 980801b, 760898b |
 | Gate simulation | every run on both netlists | group 24 of 24 (run 17), top 24 of 24 (run 20) | 17, 20 | fca9247, 760898b |
-| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of runs 10 and 11 | 11 | 43959c1 |
+| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of runs 17 and 20 (`make sim-netlist` on the sign-off's netlists) | 17, 20 | fca9247, 760898b |
 
 ## Building
 
@@ -145,7 +146,7 @@ to a cache folder.
 ## Open items
 
 - Top timing of run 20: -16.2 ps of setup on 49 meter buckets read from the
-  crossbar port's registers, whose clock arrives about 70 ps after the
+  crossbar port's registers, whose clock arrives about 60 ps after the
   buckets' gated clocks, and -6.7 ps of hold at FF on three crossbar
   backpressure inputs, which the flow's two-corner repair reads as +6.1 ps.
   Neither the tree's targets nor the ECO stage address them yet.
@@ -162,20 +163,18 @@ to a cache folder.
   run at either level (`tool:` rows; tried again with signoff 1.6d on runs
   17 and 20, which still rejects it). The own drop check, with every macro
   at the specification's power, passes on the group of run 17 (0.244% on
-  VSS and 0.227% on VDD at full load, against 0.4%).
+  VSS and 0.227% on VDD at full load, against 0.4%) and on the top of run
+  20 (1.009% on VSS, 0.993% on VDD_SW and 0.877% on VDD, against 2.0%).
 - Group mutants 25 of 30 against 26. Every survivor changes only values that
   the interface leaves free (*Guadalope-SCH Interface*, section 7).
-- Flat timing (run 11): -68.9 ps from the slot timer into the groups' head
-  register files. The group's timing view carries no derates and no input
-  slew, so the top's sign-off read +17.2 ps on the same path, and the
-  group's 210 ps budget on `top_match_*` was short of the 457 to 702 ps that
-  the top delivers. From run 14 the group's budgets are 480 and 725 ps (100
-  ps at the earliest) and the top's SDC derates the group view's setup
-  values by 1.05; flat timing has not been run on them. The input edge at
-  the grant pins is not limited yet (an SDC limit on a block's pins is not
-  accepted by the flow's reader). The 19 hold misses are the crossbar backpressure
-  inputs timed from the mean of both levels' registers, +1.3 ps against the
-  top's own mean, which its sign-off uses.
+- Flat timing of runs 17 and 20 (`make flat-timing`): setup -16.2 ps at SS
+  on 51 endpoints, the top's meter buckets as in its sign-off, and hold
+  -23.5 ps at FF on 14 endpoints, the worst being the crossbar backpressure
+  inputs into the matcher's free-column registers, timed from the mean of
+  both levels' registers. Every driver is annotated except 633 outputs on
+  no net (the tree's dummy loads), which are listed. Run 11 read -68.9 ps
+  and -39.0 ps. The input edge at the grant pins is not limited yet (an SDC
+  limit on a block's pins is not accepted by the flow's reader).
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
   run passes from zero and all-ones starts, but 5 of 30 random starts stop on
