@@ -130,7 +130,8 @@ HANDOFF_VERDICT = $(HANDOFF_DIR)/signoff_guadalope_sch
 
 handoff-verdict:
 	mkdir -p $(HANDOFF_LOGS)
-	signoff run signoff/guadalope_sch.toml -D views=$(HANDOFF_GROUP) -j $(HANDOFF_THREADS) \
+	signoff run signoff/guadalope_sch.toml -D build=$(patsubst $(CURDIR)/%,%,$(TOP_WORK)) -D views=$(HANDOFF_GROUP) \
+	  -j $(HANDOFF_THREADS) \
 	  --out $(HANDOFF_VERDICT) > $(HANDOFF_LOGS)/verdict.log 2>&1 || true
 	tail -n 1 $(HANDOFF_LOGS)/verdict.log
 	$(HANDOFF_PYTHON) scripts/handoff_runs.py same $(call HANDOFF_REPORT,guadalope_sch) $(HANDOFF_VERDICT)/report.json
