@@ -50,7 +50,11 @@ The project's own checks pass on both routed levels, apart from flat
 timing: the four netlist simulations, the target check and the drop check
 with every macro at the specification's power. Flat timing reads -16.2 ps
 of setup and -23.5 ps of hold (against -68.9 ps and -39.0 ps in run 11).
-`make handoff` builds the hand-off package from these databases.
+`make handoff` builds the hand-off package from these databases, and the
+top's `signoff` on the package's views gives the same verdict (SIGNOFF
+OPEN). The package check still reports one difference, because the record
+check was N/A in the sign-off run, made with `--record`, and passes on the
+package.
 
 With the limits now locked, neither level's power and drop checks can run,
 because `signoff` rejects a negative `power.macro_mw`, which the locked
