@@ -85,9 +85,15 @@ TOP_ORFS_LATE = $(MAKE) -C $(FLOW_HOME) \
 
 # The top can be built through detailed routing on the group's global-route
 # views (TOP_BUILD_VIEWS=DIR) while the group is still routing, and finished on
-# its final views. The final stage then checks that both abstracts are equal.
+# its final views (TOP_VIEWS=DIR). The clock tree, global and detailed routing
+# and their timing reports read the first, the ECO rounds and the final stage
+# the second, which checks that both abstracts are equal.
 TOP_BUILD_VIEWS ?= $(TOP_VIEWS)
 TOP_BUILD_FILES  = $(addprefix $(TOP_BUILD_VIEWS)/sch_input_group.,lef ss.lib ff.lib tt.lib)
+TOP_ORFS_BUILD   = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND) \
+  WORK_HOME=$(TOP_WORK) GROUP_VIEWS=$(TOP_BUILD_VIEWS) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_CTS_IN   = $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND) $(TOP_BUILD_FILES) constraints/guadalope_sch.func.sdc \
   $(addprefix flow/guadalope_sch/,config.mk clock.tcl clock_tree.tcl setup.tcl)
@@ -106,6 +112,8 @@ top_timing = REPORT_ODB=$(TOP_RESULTS)/$(1) REPORT_SDC=constraints/guadalope_sch
 
 TOP_SS_LIBS = $(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_VIEWS)/sch_input_group.ss.lib
 TOP_FF_LIBS = $(FF_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_VIEWS)/sch_input_group.ff.lib
+TOP_BUILD_SS_LIBS = $(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_BUILD_VIEWS)/sch_input_group.ss.lib
+TOP_BUILD_FF_LIBS = $(FF_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(TOP_BUILD_VIEWS)/sch_input_group.ff.lib
 
 .PHONY: cts-top global-route-top route-top eco-top final-top do-cts-top do-global-route-top do-route-top \
   do-eco-top do-final-top
@@ -114,17 +122,17 @@ cts-top: place-top
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_CTS_IN),$(TOP_DONT_USE),$(TOP_RESULTS)/4_cts.odb,do-cts-top)
 
 do-cts-top: kit-libs
-	$(TOP_ORFS_LATE) do-4_1_cts do-4_cts
-	$(call top_timing,4_cts.odb,placement,SS,cts_slow)
-	$(call top_timing,4_cts.odb,placement,FF,cts_fast)
+	$(TOP_ORFS_BUILD) do-4_1_cts do-4_cts
+	$(call top_timing,4_cts.odb,placement,BUILD_SS,cts_slow)
+	$(call top_timing,4_cts.odb,placement,BUILD_FF,cts_fast)
 
 global-route-top: cts-top
 	$(call stage,$(TOP_STAMPS)/global_route,$(TOP_GRT_IN),,$(TOP_RESULTS)/5_1_grt.odb,do-global-route-top)
 
 do-global-route-top: kit-libs
-	$(TOP_ORFS_LATE) do-5_1_grt
-	$(call top_timing,5_1_grt.odb,global_routing,SS,grt_slow)
-	$(call top_timing,5_1_grt.odb,global_routing,FF,grt_fast)
+	$(TOP_ORFS_BUILD) do-5_1_grt
+	$(call top_timing,5_1_grt.odb,global_routing,BUILD_SS,grt_slow)
+	$(call top_timing,5_1_grt.odb,global_routing,BUILD_FF,grt_fast)
 
 TOP_ROUTE_SETUP_FLOOR ?= -25
 TOP_ROUTE_HOLD_FLOOR  ?= -5
@@ -137,7 +145,7 @@ route-top: global-route-top
 # The router's own database is kept, so that the ECO below always starts
 # from it.
 do-route-top:
-	$(TOP_ORFS_LATE) do-5_2_route
+	$(TOP_ORFS_BUILD) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
 # ECO rounds on the routed database (flow/lib/eco_round.tcl), on the group's

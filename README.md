@@ -124,7 +124,7 @@ given in the following table.
 | `make place-group`, `views-group` | the group placed, and its LEF and Liberty views in `build/views` |
 | `make route-group`, `final-group`, `views-final-group` | the group routed (behind a gate on overflow and timing), its GDS and hand-off views in `build/views_final` |
 | `make eco-group`, `eco-top` | timing ECO rounds on the routed database (setup at SS, hold at FF in both modes, each on its own extraction with one corner loaded), which the final stage takes |
-| `make place-top`, `cts-top`, `global-route-top`, `route-top`, `final-top` | the top on the group's views (`TOP_VIEWS=DIR`) |
+| `make place-top`, `cts-top`, `global-route-top`, `route-top`, `final-top` | the top on the group's views (`TOP_VIEWS=DIR`), or through detailed routing on the group's global-route views (`TOP_BUILD_VIEWS=DIR`) and then on its final ones |
 | `make flat-timing` | both levels timed flat, every corner and mode |
 | `make check-targets` | utilization over the L and per region, SLVT share, routing layers |
 | `make sim-scan`, `sim-clamp`, `sim-powerup`, `sim-bist` | the final netlist's scan shift, four-state clamp, power-up and BIST simulations |
