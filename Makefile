@@ -244,6 +244,33 @@ do-eco-group: kit-libs
 route-gate-bad-input:
 	! tclsh flow/lib/route_gate.tcl $(foreach log,1 2 3,tests/cases/sch_input_group.route_gate_bad.log) -25 -5
 
+# The round's route session must stop on a touched net that it leaves without
+# wires (FLW-9307) and on a violation that it cannot clear (FLW-9306). Each
+# case edits a copy of a routed database (ECO_CASE_DB, the top's by default)
+# around one of its nets.
+ECO_CASE_DB  ?= $(TOP_RESULTS)/5_2_route_drt.odb
+ECO_CASE_NET ?= u_matcher/net8219
+ECO_CASE_DIR  = $(BUILD)/eco-bad-input
+ECO_CASES    ?= unguided:9307 short:9306
+
+.PHONY: eco-bad-input
+eco-bad-input:
+	@mkdir -p $(ECO_CASE_DIR)
+	@failures=0; \
+	for case in $(ECO_CASES); do \
+	  name=$${case%:*}; code=$${case#*:}; \
+	  CASE_IN=$(ECO_CASE_DB) CASE_NET=$(ECO_CASE_NET) CASE_OUT=$(ECO_CASE_DIR)/$$name.odb \
+	    timeout 1800 openroad -no_init -no_splash -exit tests/cases/eco_route_$$name.tcl \
+	    > $(ECO_CASE_DIR)/$$name.case.log 2>&1 || { echo "FAIL $$name: the case was not built"; failures=1; continue; }; \
+	  ECO_LIBS=none ECO_SDC=none ECO_REPAIR=setup ECO_MARGIN=0 ECO_SETRC=none ECO_RCX=none ECO_SPEF=none \
+	    ECO_DRC=$(ECO_CASE_DIR)/$$name.drc.rpt $(TOP_ECO_ARGS) ECO_PHASE=route \
+	    ECO_IN=$(ECO_CASE_DIR)/$$name.odb ECO_OUT=$(ECO_CASE_DIR)/$$name.out.odb \
+	    $(call eco_run,$(TOP_THREADS),$(ECO_CASE_DIR)/$$name) || true; \
+	  if grep -q "FLW-$$code" $(ECO_CASE_DIR)/$$name.log; then echo "pass $$name: stopped on FLW-$$code"; \
+	  else echo "FAIL $$name: no FLW-$$code in $(ECO_CASE_DIR)/$$name.log"; failures=1; fi; \
+	done; \
+	exit $$failures
+
 # Fillers, metal fill, extraction, GDS and the final timing at both corners
 final-group: eco-group
 	$(call stage,$(GROUP_STAMPS)/final,$(GROUP_FINAL_IN),,$(GROUP_RESULTS)/6_final.gds,do-final-group)

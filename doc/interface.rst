@@ -245,6 +245,10 @@ high for one cycle in cycle k + 3 of slot s + 1, with ``ing_deq_output`` and
 takes every command. Commands of one slot for channels of the same position
 come in the same cycle.
 
+Between commands ``ing_deq_output`` and ``ing_deq_class`` keep the values of
+the channel's last command. They are 0 after a reset of the channel's logic
+until its next command, and channels 8 to 15 read 0 while clamped.
+
 2.3 Acknowledgments
 -------------------
 
@@ -585,8 +589,7 @@ first cycle after a reset is the cycle after that edge.
 
 Some values at the ports of ``sch_input_group`` (*Guadalope-SCH
 Specification*, section 3.3) have no meaning, and the top must not depend on
-them. They are given in the following table. The dequeue fields are also
-outputs of the top, and a channel must not depend on them either.
+them. They are given in the following table.
 
 .. list-table:: Output values left free
    :header-rows: 1
@@ -594,9 +597,6 @@ outputs of the top, and a channel must not depend on them either.
 
    * - Output
      - Free while
-   * - ``ing_deq_output``, ``ing_deq_class`` of a channel
-     - ``ing_deq_valid`` of that channel is 0 and its logic is out of reset.
-       At the top, channels 8 to 15 read 0 while clamped.
    * - ``grp_choice_class``, ``grp_choice_credit`` of an input
      - ``grp_choice_valid`` of that input is 0 and the group is out of reset
    * - ``grp_avail1`` to ``grp_avail3``
@@ -608,3 +608,9 @@ outputs of the top, and a channel must not depend on them either.
      - ``test_mode`` is 1 and the group is out of reset. Every clock gate is
        then open, so the thresholds, aged flags and availability bits load at
        every edge.
+
+The availability bits of a pair stay ordered in functional operation, through
+a reset as well. ``grp_avail3`` is 1 only where ``grp_avail2`` is 1, and
+``grp_avail2`` only where ``grp_avail1`` is 1. The top's matcher checks this
+order at every edge, also while ``u_group_hi`` alone is in reset with its
+clamp open. The dequeue fields hold between commands, as section 2.2 gives.

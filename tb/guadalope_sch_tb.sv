@@ -157,6 +157,10 @@ module guadalope_sch_tb;
   int        command_output   [PORTS];
   int        command_class    [PORTS];
   int        last_refill_slot [PORTS];
+  bit [6:0]  command_fields   [PORTS];
+  bit        fields_known     = 1'b0;
+  longint    slot_start_edge  = 0;
+  int        slot_start_slot  = 0;
 
   // Figure window
   int        figure_start = -1;
@@ -407,6 +411,11 @@ module guadalope_sch_tb;
                                 || xbar_valid !== '0 || xbar_input !== '0))
         fail($sformatf("port registers not cleared in core reset (deq %h output %h class %h xbar %h input %h)",
                        ing_deq_valid, ing_deq_output, ing_deq_class, xbar_valid, xbar_input));
+      if (reset_cycles >= 1) begin
+        fields_known = 1'b1;
+        for (int i = 0; i < PORTS; i++)
+          command_fields[i] = '0;
+      end
       reset_cycles++;
       return;
     end
@@ -433,6 +442,8 @@ module guadalope_sch_tb;
     track_slot();
 
     if (phase_known && cycle_in_slot == 0) begin
+      slot_start_edge = edge_count;
+      slot_start_slot = abs_slot;
       model.match(abs_slot, bp_last, model_high_enable());
       slot_stimulus();
     end
@@ -448,6 +459,7 @@ module guadalope_sch_tb;
 
     check_crossbar();
     check_commands();
+    check_command_fields();
     check_handshakes();
 
     if (phase_known && cycle_in_slot == 2)
@@ -521,6 +533,22 @@ module guadalope_sch_tb;
         fail($sformatf("dequeue of input %0d: output %0d class %0d, expected output %0d class %0d",
                        i, ing_deq_output[4*i +: 4], ing_deq_class[3*i +: 3],
                        command_output[i], command_class[i]));
+    end
+  endfunction
+
+  // Between commands a channel keeps the fields of its last one. Channels 8 to
+  // 15 read 0 while clamped, and after a group reset until their next command.
+  function automatic void check_command_fields();
+    if (!fields_known)
+      return;
+    for (int i = 0; i < PORTS; i++) begin
+      bit [6:0] fields = {ing_deq_output[4*i +: 4], ing_deq_class[3*i +: 3]};
+      if (ing_deq_valid[i] === 1'b1)
+        command_fields[i] = fields;
+      else if (fields !== command_fields[i] && !(i >= GROUP_PORTS && fields === '0))
+        fail($sformatf("dequeue fields of input %0d changed between commands: output %0d class %0d, last command output %0d class %0d",
+                       i, ing_deq_output[4*i +: 4], ing_deq_class[3*i +: 3],
+                       command_fields[i][6:3], command_fields[i][2:0]));
     end
   endfunction
 
@@ -815,9 +843,9 @@ module guadalope_sch_tb;
   endtask
 
   // Cycles from a CTRL request to the first cycle in which idle channels 8 to
-  // 15 show its clamp
+  // 15 show its clamp or group reset
   task automatic clamp_landing(input int value, output longint cycles);
-    landing_expect = value[1] ? 8'h00 : 8'hFF;
+    landing_expect = (value[1] || value[2]) ? 8'h00 : 8'hFF;
     landing_edge   = -1;
     if (ing_enq_ready[15:8] === landing_expect)
       fail($sformatf("channels 8 to 15 already show the clamp of CTRL %h", value));
@@ -981,6 +1009,59 @@ module guadalope_sch_tb;
     reg_write_checked(ADDR_CTRL, value);
     wait_slots(2);
     bp_force = saved;
+  endtask
+
+  function automatic void clear_high_channels();
+    for (int i = GROUP_PORTS; i < PORTS; i++) begin
+      for (int j = 0; j < PORTS; j++)
+        for (int c = 0; c < CLASSES; c++)
+          cells[cell_index(i, j, c)].delete();
+      notices[i].delete();
+      enq_active[i] = 1'b0;
+    end
+  endfunction
+
+  // The group reset of a CTRL write with the clamp open takes its first edge
+  // at the enqueue count write of (input, output), one cycle after the write
+  // lands. The landing is measured once at a request phase and is the same at
+  // every request of that phase, so the request is timed from it.
+  task automatic high_reset_on_enqueue(input int input_port, input int output_port);
+    int     position = input_port % 4;
+    longint landing;
+    longint landing_again;
+    longint request;
+    longint target;
+    int     target_slot;
+    int     tries = 0;
+    bit     found;
+    real    phase;
+
+    wait_request_phase(1'b0, 0.0);
+    clamp_landing(CTRL_RESET, landing);
+    phase = request_phase;
+    reg_write_checked(ADDR_CTRL, 0);
+    wait_cycles(16);
+
+    // The notice must be offered first in the slot before the landing.
+    do begin
+      wait_request_phase(1'b1, phase);
+      request     = edge_count + longint'($floor(($realtime + REG_PERIOD_NS - edge_time) / period_ns));
+      target      = request + landing;
+      target_slot = slot_start_slot + int'((target - slot_start_edge) / SLOT_CYCLES);
+      found       = (target - slot_start_edge) % SLOT_CYCLES == position + 1 && target_slot - 1 > abs_slot;
+      tries++;
+    end while (!found && tries < 64);
+    if (!found)
+      fail($sformatf("no request found whose write lands in cycle %0d", position + 1));
+    push_notice(input_port, output_port, random_class(), target_slot - 1);
+
+    clamp_landing(CTRL_RESET, landing_again);
+    if (request_edge + landing_again != target || last_enqueue_slot[input_port] != target_slot - 1)
+      fail($sformatf("group reset for input %0d landed at edge %0d after a notice of slot %0d, expected edge %0d after slot %0d",
+                     input_port, request_edge + landing_again, last_enqueue_slot[input_port], target, target_slot - 1));
+    clear_high_channels();
+    reg_write_checked(ADDR_CTRL, 0);
+    wait_cycles(16);
   endtask
 
   task automatic power_up_high();
@@ -1668,6 +1749,19 @@ module guadalope_sch_tb;
       if (total == 0)
         fail($sformatf("input %0d passed no traffic after power-up", i));
     end
+
+    // Group reset alone with the clamp open, inputs 0 to 7 busy. Its first
+    // edge meets an enqueue count write of input 8 (edge E1) and then one of
+    // input 10 (edge E3). The availability bits load there with the write in
+    // flight, and the matcher checks at the next edge that they stay ordered.
+    traffic_inputs = 16'h00FF;
+    write_ctrl_masked(0);
+    high_reset_on_enqueue(8, 3);
+    high_reset_on_enqueue(10, 11);
+    write_ctrl_masked(CTRL_ENABLE);
+    traffic_inputs = '1;
+    wait_slots(50);
+    drain('1, 200);
   endtask
 
   // Every CTRL value, with the group reset asserted and released while the
