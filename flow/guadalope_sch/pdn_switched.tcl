@@ -197,3 +197,33 @@ foreach wire [$vdd getSWires] {
 }
 
 puts "pdn_switched: $split straps and $moved vias moved to VDD_SW"
+
+# A strap trimmed at the region's edge can lose every via, since only vias
+# wholly inside the gap move, and would then float over the block (an M8
+# strap at y = 110 um in run 24). Such a strap goes.
+set switched_vias {}
+foreach box [$switched_wire getWires] {
+  if {![$box isVia]} continue
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  lappend switched_vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set floating 0
+foreach box [$switched_wire getWires] {
+  if {[$box isVia]} continue
+  set layer  [[$box getTechLayer] getName]
+  set joined 0
+  foreach via $switched_vias {
+    lassign $via bottom_layer top_layer x0 y0 x1 y1
+    if {$layer ni [list $bottom_layer $top_layer]} continue
+    if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+    set joined 1
+    break
+  }
+  if {!$joined} {
+    odb::dbSBox_destroy $box
+    incr floating
+  }
+}
+puts "pdn_switched: $floating switched straps without a via removed"

@@ -25,8 +25,8 @@
 #   ECO_SDC       constraints of the mode that is repaired
 #   ECO_SETRC     wire and via resistance of the kit
 #   ECO_RCX       extraction rules
-#   ECO_REPAIR    setup or hold
-#   ECO_MARGIN    margin of the repair in ps
+#   ECO_REPAIR    setup, hold or design (slew and capacitance)
+#   ECO_MARGIN    margin of the repair in ps, or in percent for design
 #   ECO_LAYERS    signal and clock routing layers, as "M2-M7 M4-M7"
 #   ECO_ADJUST    global-routing adjustments, as "M2-M7 0.25 M2 0.20"
 #   ECO_DRC       router's violation report
@@ -41,8 +41,8 @@ foreach name {ECO_LIBS ECO_IN ECO_OUT ECO_SDC ECO_SETRC ECO_RCX ECO_REPAIR ECO_M
     utl::error FLW 9300 "eco: $name is not set"
   }
 }
-if {$::env(ECO_REPAIR) ni {setup hold}} {
-  utl::error FLW 9301 "eco: ECO_REPAIR is $::env(ECO_REPAIR), not setup or hold"
+if {$::env(ECO_REPAIR) ni {setup hold design}} {
+  utl::error FLW 9301 "eco: ECO_REPAIR is $::env(ECO_REPAIR), not setup, hold or design"
 }
 set phase $::env(ECO_PHASE)
 if {$phase ni {extract repair route report}} {
@@ -75,8 +75,12 @@ proc report_round {when} {
   report_tns -min -digits 1
   if {$::env(ECO_REPAIR) eq "setup"} {
     report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
-  } else {
+  } elseif {$::env(ECO_REPAIR) eq "hold"} {
     report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
+  } else {
+    puts "slew violations [sta::max_slew_violation_count]"
+    puts "capacitance violations [sta::max_capacitance_violation_count]"
+    report_check_types -max_slew -max_capacitance -violators -digits 3
   }
 }
 
@@ -163,16 +167,57 @@ if {$phase eq "repair"} {
   remove_fillers
   global_route -start_incremental
 
+  # A design round repairs slew and capacitance, its margin in percent.
   if {$::env(ECO_REPAIR) eq "setup"} {
-    set ::repair_args [list -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100 -max_passes 200 -verbose]
+    set ::repair_command [list repair_timing -setup -setup_margin $::env(ECO_MARGIN) -repair_tns 100 -max_passes 200 -verbose]
+  } elseif {$::env(ECO_REPAIR) eq "hold"} {
+    set ::repair_command [list repair_timing -hold -hold_margin $::env(ECO_MARGIN) -max_buffer_percent 2 -verbose]
   } else {
-    set ::repair_args [list -hold -hold_margin $::env(ECO_MARGIN) -max_buffer_percent 2 -verbose]
+    set ::repair_command [list repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)]
   }
   # The error names the net only in the log, so repair's output is kept.
   with_output_to_variable ::repair_log {
-    set ::repair_failed [catch {repair_timing {*}$::repair_args} ::repair_message]
+    set ::repair_failed [catch {{*}$::repair_command} ::repair_message]
   }
   puts -nonewline $::repair_log
+
+  # repair_design left the matcher's long 57-load nets over the slew limit
+  # on extracted wires (top, run 24: 23 pins up to 0.387 ns at FF). The loads
+  # still over the limit on each net get a buffer of their own, placed at
+  # their centre.
+  if {!$::repair_failed && $::env(ECO_REPAIR) eq "design"} {
+    with_output_to_variable slew_report {
+      report_check_types -max_slew -violators -digits 3
+    }
+    set far_loads [dict create]
+    foreach line [split $slew_report \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set net [get_nets -of_objects $pin]
+      dict lappend far_loads [get_full_name $net] $pin_name
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    # Without names of its own, insert_buffer crashed making one.
+    set index 0
+    dict for {net_name pin_names} $far_loads {
+      set x 0.0
+      set y 0.0
+      foreach pin_name $pin_names {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set count [llength $pin_names]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net_name -load_pins $pin_names \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+      incr index
+    }
+    utl::info FLW 9312 "eco: [dict size $far_loads] nets over the slew limit after repair_design, each given a buffer for its far loads"
+  }
+
   if {$::repair_failed} {
     set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $::repair_log]
     set net_name [lindex $found end]
