@@ -1,17 +1,17 @@
 name,figure,value
 guadalope_sch,bench_cells_per_slot,16
-guadalope_sch,cell_area_um2,3647.32
+guadalope_sch,cell_area_um2,3661.43
 guadalope_sch,core_area_um2,37990.8
 guadalope_sch,die_area_um2,38841.1
 guadalope_sch,excepted_endpoints,6829
 guadalope_sch,exceptions,17
-guadalope_sch,hold_slack_ns,-0.00673
+guadalope_sch,hold_slack_ns,0.011624
 guadalope_sch,max_delays_ns,11.764
 guadalope_sch,period_ns,1.176
-guadalope_sch,setup_slack_ns,-0.016152
+guadalope_sch,setup_slack_ns,0.006333
 guadalope_sch,synth_cells,25629
 guadalope_sch,timed_endpoints,15899
-guadalope_sch,wire_length_um,252561
+guadalope_sch,wire_length_um,252579
 sch_input_group,bench_cells_per_slot,16
 sch_input_group,cell_area_um2,4734.69
 sch_input_group,core_area_um2,9054.06
