@@ -69,6 +69,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 22   guadalope_sch    global route    -7.0      \-         +5.5   0         \-      \-
 22   guadalope_sch    detailed route  -34.95    -152.6     -6.71  0         0       \-
 22   guadalope_sch    setup ECO       +6.36     \-         \-     0         0       \-
+23   sch_input_group  sign-off        +7.62     0.0        +0.70  0         0       6,190
+24   guadalope_sch    sign-off        +6.25     0.0        +11.6  0         0       \-
+25   guadalope_sch    sign-off        +6.33     0.0        +11.6  0         0       4,100 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -127,6 +130,11 @@ setup at SS and hold at FF in functional mode. Run 22's global-route row is
 the flow's stage timing. Neither run reached its hold rounds' result, its
 final stage or a sign-off, since the build folder was lost with the build
 machine while they ran.
+Runs 23 to 25 (``runs/19-signoff-runs.rst``) build both levels again from
+the checkout with the ECO rounds. Their rows give ``signoff``'s figures: the
+group's hold is that of shift mode at FF, the top's that of functional mode
+at FF, and the area is the design area of the final report (the group) and
+the top's own cell and macro area that the target check reads (run 25).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -17,82 +17,67 @@ The picture shows the routed top level of run 20 on M3 to M5, on the
 (`u_group_hi` above, `u_group_lo` mirrored below), the band between them
 with the credit meters, the matcher in the east column, the rate table in
 its southeast corner and the empty northeast notch left to the
-configuration and telemetry block. `runs/guadalope_sch_place.png` shows the
-same top placed, and `runs/sch_input_group_route.png` the routed group of
-run 17.
+configuration and telemetry block. Run 25 has the same placement.
+`runs/guadalope_sch_place.png` shows the same top placed, and
+`runs/sch_input_group_route.png` the routed group.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 has not been made.
+The design is **not signed off**. `signoff` judges both levels SIGNOFF
+OPEN, and every item still open is one that it cannot judge: the power and
+drop checks, which stop on the locked negative macro power (four `tool:`
+rows in `signoff/pending`), and the top's levels check, which needs the
+group's own run to say PASS. Every other check passes at both levels.
 
-Both levels are routed on the 39,000 um2 outline (specification, section
-14.8). The group of run 17 routed with no violation and `signoff` judges it
-SIGNOFF OPEN: every miss is a listed one. They are -7.26 ps of setup on one
-class-select path, shift-mode hold of up to -43.2 ps at FF from
-`top_match_valid` into the head macros' read enables, 25 of 30 mutants
-caught against 26, and the power and drop checks, which `signoff` cannot
-run on the locked negative macro power (`runs/16-group-route-39000.rst`).
+Both levels were built again from the checkout (`runs/19-signoff-runs.rst`).
+The group of run 23 routed with no violation, and its ECO rounds took setup
+at SS from -7.26 ps to +7.62 ps and shift-mode hold at FF from -43.2 ps to
++0.70 ps (sign-off figures). With the bench's new checks of the dequeue
+fields and of a group reset in mid-traffic, 27 of 30 mutants are caught.
+The top of run 25 routed with no violation on the group's views. Its ECO
+rounds repair slew at FF, setup at SS and hold at FF in both modes, and its
+sign-off reads setup of +6.33 ps and hold of +11.62 ps, with no
+slew miss, every scan input buffered and no VDD to VDD_SW short.
 
-The top of run 20 is the first routed on this outline. Every earlier top
-had overflowed in the band under the credit meters, because timing-driven
-placement kept about 1,500 buffers of the meters' nets and placed them
-outside the meters' guide, up to 100 um east of it. With the placer's
-buffers dropped, the meters' nets are half as long, the global route needs
-no rip-up round, and detailed routing ended with no violation in 35 min
-(`runs/17-meter-density.rst`). `signoff` judges it SIGNOFF OPEN, with DRC,
-mutants and 20 other checks passing. It leaves setup of -16.2 ps on 49
-meter endpoints, hold of -6.7 ps at FF on three crossbar backpressure
-inputs, slew over the limit on 89 matcher pins, one unbuffered scan input
-and one VDD to VDD_SW short at `u_group_hi`'s corner. The last three are
-fixed in the flow since, which no routed top has shown yet.
+The project's own checks stand in where `signoff` cannot judge.
+On both routed levels, flat timing passes in both modes at every corner
+(setup +6.3 ps at SS, hold +2.6 ps at FF), as do the target check, the
+drop check with every macro at the specification's power, and the scan,
+clamp, power-up and BIST simulations of the final netlists.
 
-The project's own checks pass on both routed levels, apart from flat
-timing: the four netlist simulations, the target check and the drop check
-with every macro at the specification's power. Flat timing reads -16.2 ps
-of setup and -23.5 ps of hold (against -68.9 ps and -39.0 ps in run 11).
-`make handoff` builds the hand-off package from these databases, and the
-top's `signoff` on the package's views gives the same verdict (SIGNOFF
-OPEN). The package check still reports one difference, because the record
-check was N/A in the sign-off run, made with `--record`, and passes on the
-package.
-
-With the limits now locked, neither level's power and drop checks can run,
-because `signoff` rejects a negative `power.macro_mw`, which the locked
-limits use to count each macro at the specification's figure. Those four
-checks stand as `tool:` rows in `signoff/pending`, and the project's own
-drop check (`make ir-drop`) stands in for them. The RTL was frozen at commit
-`5785223`, and the one later change (commit `8d9df6e`, the matcher's start
-and free-column registers) answers run 09's report lines.
+The RTL was frozen at commit `5785223`, and the one later change (commit
+`8d9df6e`, the matcher's start and free-column registers) answers run 09's
+report lines.
 
 ## Targets and results
 
 The following table compares the targets of the specification with what has
 been measured. Runs are numbered as in `runs/README.rst`, and the commit is
-the one with which the run's record first landed. Timing is at SS (0.63 V, 100 C)
+the one that the run's sign-off judged, or with which its record first
+landed. Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% derates and the SDC's uncertainty. The
-signed-off figures of runs 17 and 20 are on the 39,000 um2 outline, and those
-of runs 10 and 11 on the earlier one. Figures that involve a macro rest on
+figures of runs 23 and 25 are on the 39,000 um2 outline. Figures that involve a macro rest on
 its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group -7.26 ps on one class-select path (sign-off, run 17), +3.1 ps (sign-off, run 10, earlier outline); top -16.2 ps on 49 meter endpoints from the crossbar port (sign-off, run 20), -9.95 ps (sign-off, run 11, earlier outline) | 10, 11, 17, 20 | 7be58a5, 43959c1, fca9247, 760898b |
-| Hold at FF | 8 ps uncertainty | group met in func and -43.2 ps in shift from `top_match_valid[0]` into the head macros (sign-off, run 17); top -6.7 ps on three crossbar backpressure inputs (sign-off, run 20); group +1.7 ps, top +0.8 ps (sign-off, runs 10 and 11, earlier outline) | 10, 11, 17, 20 | 7be58a5, 43959c1, fca9247, 760898b |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | group +7.62 ps (sign-off, run 23); top +6.33 ps (sign-off, run 25); flat +6.3 ps (run 25 on run 23) | 23, 25 | 056741b, 837893a |
+| Hold at FF | 8 ps uncertainty | group +0.70 ps, worst in shift mode (sign-off, run 23); top +11.62 ps (sign-off, run 25); flat +2.6 ps | 23, 25 | 056741b, 837893a |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
 | Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
-| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; both levels routed on it with no violation (runs 17 and 20), goal passes (sign-off, run 20) | 13, 17, 20 | 2938f17, fca9247, 760898b |
-| Utilization | 50% | 50.1% over the L, group block 68.3%, band 34.2%, east column 28.0% (run 20, target check at global route) | 20 | 760898b |
+| Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; goal passes (sign-off, run 25) | 25 | 837893a |
+| Utilization | 50% | 50.2% over the L, group block 68.4%, band 34.3%, east column 28.1% (target check, routed run 25) | 25 | 837893a |
 | Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
-| SLVT share | at most 35% of cells | 9.2% over both levels, 30.0% of the top's cells, 0.4% of the group's (run 20, target check at global route) | 20 | 760898b |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power: group 0.227% VDD, 0.244% VSS (run 17); top 0.877% VDD, 0.993% VDD_SW, 1.009% VSS (run 20), all at full load | 17, 20 | fca9247, 760898b |
-| DRC, LVS | no error beyond a stock block's | group DRC, LVS and routing pass (sign-off, run 17); top DRC passes, LVS and routing fail on one VDD to VDD_SW via at `u_group_hi`'s corner, fixed in the flow and not yet in a routed top (sign-off, run 20) | 17, 20 | fca9247, 760898b |
-| Size | about 48,000 placed cells (first estimate) | 33,798 placed in the group, 28,801 in the top (routed); limits 62,000 and 52,000 | 10, 11 | 7be58a5, 43959c1 |
+| SLVT share | at most 35% of cells | 9.2% over both levels, 29.9% of the top's cells, 0.4% of the group's (target check, routed run 25) | 25 | 837893a |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power at full load: group 0.227% VDD, 0.244% VSS (run 23); top 0.877% VDD, 0.997% VDD_SW, 1.009% VSS (run 25) | 23, 25 | 056741b, 837893a |
+| DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
+| Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
-| Mutants | 85% of 30, 70% of 20 in control logic | top passes (sign-off, run 20); group 83% and 85% (open; every survivor changes only values that the interface leaves free) | CI, 20 | 980801b, 760898b |
-| Gate simulation | every run on both netlists | group 24 of 24 (run 17), top 24 of 24 (run 20) | 17, 20 | fca9247, 760898b |
-| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the routed netlists of runs 17 and 20 (`make sim-netlist` on the sign-off's netlists) | 17, 20 | fca9247, 760898b |
+| Mutants | 85% of 30, 70% of 20 in control logic | group 90% and 90% (27 and 18), top passes (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
+| Gate simulation | every run on both netlists | group 24 of 24 (run 23), top 24 of 24 (run 25) | 23, 25 | 056741b, 837893a |
+| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the final netlists of runs 23 and 25 | 23, 25 | 837893a |
 
 ## Building
 
@@ -155,45 +140,17 @@ to a cache folder.
 
 ## Open items
 
-- Top timing of run 20: -16.2 ps of setup on 49 meter buckets read from the
-  crossbar port's registers, whose clock arrives about 60 ps after the
-  buckets' gated clocks, and -6.7 ps of hold at FF on three crossbar
-  backpressure inputs, which the flow's two-corner repair reads as +6.1 ps.
-  The ECO rounds on run 22, the top built again from placement, took setup
-  at SS from -34.95 ps to +6.36 ps after routing, and its functional hold
-  round at FF (-6.71 ps before repair) inserted 106 hold buffers; that round
-  and the ones after it did not finish, since the build folder was lost with
-  the build machine (`runs/18-eco-rounds.rst`).
-- Top electrical and layout of run 20: 89 matcher pins over the slew limit
-  (worst 0.438 ns at FF), `scan_in[3]` without a buffer, and one VDD to
-  VDD_SW via at `u_group_hi`'s corner. All three are fixed in the flow
-  (slew margin, stitch buffer, switched grid kept inside the block) and
-  need a routed top to show it.
-- Group timing of run 17: -7.26 ps of setup on one class-select path, and
-  shift-mode hold of -43.2 ps at FF from `top_match_valid` into the head
-  macros' read enables, which the flow's functional-mode hold repair does
-  not see. The ECO setup round on run 17's database (run 21) took setup to
-  +7.66 ps with one threshold-voltage swap, routed with no violation; the
-  shift-mode hold round on the committed shift constraints has not run to
-  a result.
-- The ECO round's own route checks (a violation left, a touched net
-  without wires) have not been seen to fail on a bad input.
 - `signoff` rejects the locked negative macro power, so power and drop do not
   run at either level (`tool:` rows; tried again with signoff 1.6d on runs
-  17 and 20, which still rejects it). The own drop check, with every macro
-  at the specification's power, passes on the group of run 17 (0.244% on
-  VSS and 0.227% on VDD at full load, against 0.4%) and on the top of run
-  20 (1.009% on VSS, 0.993% on VDD_SW and 0.877% on VDD, against 2.0%).
-- Group mutants 25 of 30 against 26. Every survivor changes only values that
-  the interface leaves free (*Guadalope-SCH Interface*, section 7).
-- Flat timing of runs 17 and 20 (`make flat-timing`): setup -16.2 ps at SS
-  on 51 endpoints, the top's meter buckets as in its sign-off, and hold
-  -23.5 ps at FF on 14 endpoints, the worst being the crossbar backpressure
-  inputs into the matcher's free-column registers, timed from the mean of
-  both levels' registers. Every driver is annotated except 633 outputs on
-  no net (the tree's dummy loads), which are listed. Run 11 read -68.9 ps
-  and -39.0 ps. The input edge at the grant pins is not limited yet (an SDC
-  limit on a block's pins is not accepted by the flow's reader).
+  23 to 25, which still reject it). The own drop check, with every macro at
+  the specification's power, passes on the group of run 23 (0.244% on VSS
+  and 0.227% on VDD at full load, against 0.4%) and on the top of run 25
+  (1.009% on VSS, 0.997% on VDD_SW and 0.877% on VDD, against 2.0%). The
+  top's levels check stays open while the group's own run is OPEN.
+- Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
+  the cycle after a group reset's first edge and keep the availability bits
+  ordered, and survivor 20 adds head reads whose data the next read
+  overwrites, so no port of the top shows them.
 - The bench holds `test_mode` high for the first cycles of the power-on
   reset. With `+board_reset` (test_mode low, as on the board) the power-on
   run passes from zero and all-ones starts, but 5 of 30 random starts stop on
@@ -201,4 +158,7 @@ to a cache folder.
   synchronizer starts at its power-on value.
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- `make signoff` has not yet been run as one invocation from a clean checkout.
+- `make signoff` has not yet been run as one invocation from a clean
+  checkout. Runs 23 and 25 were built by stage targets, in about 1 h 50 min
+  for the group and 1 h 30 min for the top at seven or eight threads, and
+  each sign-off run takes 20 to 30 min.
