@@ -204,3 +204,24 @@ not exercise the check, and the shape moved to M2.
 * The group's shift round read -2.50 ps in its own extraction, against
   +0.70 ps at sign-off, whose port budgets count from another reference
   register. The round's own figure is not a sign-off figure.
+* ``make handoff`` was not completed on runs 23 and 25. Their sign-off runs
+  were given the build folders by absolute path, and their reports then
+  list no database among their inputs::
+
+     FAIL  build/sch_input_group/results/asap7/sch_input_group/base/6_final.odb: not among the inputs of build/signoff/sch_input_group/report.json
+     RUN CHECK FAIL (3 of 5 files)
+
+6 Release 1.0
+=============
+
+The release runs judge the same databases with ``--release``, under which
+an open item fails::
+
+   SIGNOFF FAIL sch_input_group (not signed off): 26 passed; failed: power, ir
+   SIGNOFF FAIL guadalope_sch (not signed off): 27 passed; failed: power, ir, levels
+
+The group's run used commit 837893a and the top's commit e71a678, the first
+commits whose recorded figures match the runs (``record`` passes). The
+top's levels item reads::
+
+   fail sch_input_group: no run of its own has judged this GDS

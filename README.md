@@ -27,7 +27,14 @@ The design is **not signed off**. `signoff` judges both levels SIGNOFF
 OPEN, and every item still open is one that it cannot judge: the power and
 drop checks, which stop on the locked negative macro power (four `tool:`
 rows in `signoff/pending`), and the top's levels check, which needs the
-group's own run to say PASS. Every other check passes at both levels.
+group's own run to say PASS on the same GDS. Every other check passes at
+both levels.
+
+Release 1.0 is made from the routed databases of runs 23 and 25, with those
+items open. Its release runs (`signoff run --release`, commit `837893a` for
+the group and `e71a678` for the top) give SIGNOFF FAIL at both levels on
+exactly these items: power and drop at both levels (26 other checks pass
+at the group, 27 at the top) and the top's levels check.
 
 Both levels were built again from the checkout (`runs/19-signoff-runs.rst`).
 The group of run 23 routed with no violation, and its ECO rounds took setup
@@ -158,6 +165,11 @@ to a cache folder.
   synchronizer starts at its power-on value.
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
+- The hand-off package has not been made from runs 23 and 25. Their
+  sign-off runs were given the build folders by absolute path, so their
+  reports do not list the databases among their inputs, and `make handoff`
+  stops on its check that each packaged database is the one that sign-off
+  judged. The package of runs 17 and 20 was the last one made.
 - `make signoff` has not yet been run as one invocation from a clean
   checkout. Runs 23 and 25 were built by stage targets, in about 1 h 50 min
   for the group and 1 h 30 min for the top at seven or eight threads, and
