@@ -135,6 +135,9 @@ the checkout with the ECO rounds. Their rows give ``signoff``'s figures: the
 group's hold is that of shift mode at FF, the top's that of functional mode
 at FF, and the area is the design area of the final report (the group) and
 the top's own cell and macro area that the target check reads (run 25).
+Their sign-off runs were made again with relative build paths on commit
+``3093f9b``, with the same figures, and the hand-off package was made from
+them (``runs/20-handoff.rst``).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -46,6 +46,11 @@ rounds repair slew at FF, setup at SS and hold at FF in both modes, and its
 sign-off reads setup of +6.33 ps and hold of +11.62 ps, with no
 slew miss, every scan input buffered and no VDD to VDD_SW short.
 
+The hand-off package of runs 23 and 25 is made by `make handoff` from
+sign-off runs of commit `3093f9b`, and the top's sign-off on the package's
+views ends exactly as the top's own run, SIGNOFF OPEN with all 34 checks
+alike (`runs/20-handoff.rst`).
+
 The project's own checks stand in where `signoff` cannot judge.
 On both routed levels, flat timing passes in both modes at every corner
 (setup +6.3 ps at SS, hold +2.6 ps at FF), as do the target check, the
@@ -70,13 +75,13 @@ its typical-only timing view and are estimates.
 |---|---|---|---|---|
 | Core clock, setup at SS | 1.176 ns (850 MHz) | group +7.62 ps (sign-off, run 23); top +6.33 ps (sign-off, run 25); flat +6.3 ps (run 25 on run 23) | 23, 25 | 056741b, 837893a |
 | Hold at FF | 8 ps uncertainty | group +0.70 ps, worst in shift mode (sign-off, run 23); top +11.62 ps (sign-off, run 25); flat +2.6 ps | 23, 25 | 056741b, 837893a |
-| Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off) | 11 | 43959c1 |
-| Scan shift | 100 MHz | group +1,647.8 ps setup in `shift`; top passes setup, hold and removal in `shift` (sign-off) | 10, 11 | 7be58a5, 43959c1 |
-| Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; group port skew 36.1 ps (sign-off) | 10 | 7be58a5 |
+| Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off, run 25) | 25 | 3093f9b |
+| Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
+| Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; port skew at SS 23.3 ps in the group (run 23), 12.5 ps in the top (run 25), against 58.8 ps (sign-off) | 23, 25 | 3093f9b |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
 | Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; goal passes (sign-off, run 25) | 25 | 837893a |
 | Utilization | 50% | 50.2% over the L, group block 68.4%, band 34.3%, east column 28.1% (target check, routed run 25) | 25 | 837893a |
-| Signal layers | M1 to M7, M8 and M9 power only | group M2 to M6, top M2 to M7 (routed); grid to M9 from the bump map | 10, 11 | 7be58a5, 43959c1 |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal net above M6 in the group or above M7 in the top; M8 and M9 carry only the top's supplies (target check, routed runs 23 and 25) | 23, 25 | 837893a |
 | SLVT share | at most 35% of cells | 9.2% over both levels, 29.9% of the top's cells, 0.4% of the group's (target check, routed run 25) | 25 | 837893a |
 | Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power at full load: group 0.227% VDD, 0.244% VSS (run 23); top 0.877% VDD, 0.997% VDD_SW, 1.009% VSS (run 25) | 23, 25 | 056741b, 837893a |
 | DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
@@ -165,11 +170,6 @@ to a cache folder.
   synchronizer starts at its power-on value.
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- The hand-off package has not been made from runs 23 and 25. Their
-  sign-off runs were given the build folders by absolute path, so their
-  reports do not list the databases among their inputs, and `make handoff`
-  stops on its check that each packaged database is the one that sign-off
-  judged. The package of runs 17 and 20 was the last one made.
 - `make signoff` has not yet been run as one invocation from a clean
   checkout. Runs 23 and 25 were built by stage targets, in about 1 h 50 min
   for the group and 1 h 30 min for the top at seven or eight threads, and
