@@ -8,11 +8,11 @@ Guadalope-SCH Integration Notes
 Guadalope-SCH is handed to chip integration as one hardened block,
 ``guadalope_sch``, in ASAP7. It contains two copies of the input group
 ``sch_input_group``: ``u_group_lo`` (inputs 0 to 7, mirrored, MX) in the
-southwest corner and ``u_group_hi`` (inputs 8 to 15, R0) above it, with the
-matcher band between them. ``u_group_hi`` is the switched domain PD_HI on
-VDD_SW. Everything else is on VDD. The ports and their protocols are given in
-the *Guadalope-SCH Interface*, and the floorplan in the *Guadalope-SCH
-Specification*, section 14.
+southwest corner and ``u_group_hi`` (inputs 8 to 15, R0) above it, with a
+band of the top's own rows between them. ``u_group_hi`` is the switched
+domain PD_HI on VDD_SW. Everything else is on VDD. The ports and their
+protocols are given in the *Guadalope-SCH Interface*, and the floorplan in the
+*Guadalope-SCH Specification*, section 14.
 
 1.1 Outline
 -----------
@@ -24,17 +24,18 @@ as follows.
 
 * The west leg holds a 1.08 um margin, the 4.32 um west strip, one group
   block and a second margin.
+* The width is one and a half legs, in steps of 0.432 um.
 * The bounding box is 1.2:1 and a whole number of row pairs (0.54 um) tall.
-* Both group blocks and the matcher band between them fit in the height.
+* Both group blocks and the band between them fit in the height, and the
+  band keeps at least 30 um.
 * The notch takes a third of the width and two fifths of the height.
 * The width grows where the top's own rows would be used past 50%.
 
-The outline of the database that the current views were made from is given
-in the following table. It is the outline of run 11 and is superseded. The
-outline now planned has a box of about 216 x 180 um, at most 39,000 um2, with
-the same proportions.
+The group block of run 23 is 137.376 x 69.12 um, so the west leg is
+143.856 um. From it the rules derive the outline of run 25, which is given in
+the following table. The band between the two blocks is 39.43 um tall.
 
-.. list-table:: Outline of run 11
+.. list-table:: Outline of run 25
    :header-rows: 1
    :widths: 40 30 30
 
@@ -42,20 +43,23 @@ the same proportions.
      - Value
      - Source
    * - bounding box
-     - 248.400 x 206.820 um
-     - run 11, abstract
+     - 216.000 x 179.820 um (1.20:1)
+     - run 25, database
+   * - box area
+     - 38,841 um2, at most 39,000 um2
+     - run 25, sign-off
    * - notch corner
-     - (165.672, 124.200) um
-     - run 11, abstract
+     - (144.072, 108.000) um
+     - run 25, database
    * - notch
-     - 82.728 x 82.620 um
-     - run 11, abstract
+     - 71.928 x 71.820 um
+     - run 25, database
    * - ``u_group_lo``, MX
-     - x 5.424 to 148.416, y 1.080 to 83.160 um
-     - run 11, database
+     - x 5.472 to 142.848, y 1.080 to 70.200 um
+     - run 25, database
    * - ``u_group_hi``, R0
-     - x 5.424 to 148.416, y 123.696 to 205.776 um
-     - run 11, database
+     - x 5.472 to 142.848, y 109.632 to 178.752 um
+     - run 25, database
 
 The origin is the southwest corner of the box. The notch is open on every
 layer in the abstract, so the neighbouring block may place cells and route
@@ -65,11 +69,12 @@ there. The block's own M1 to M9 cover the rest of the L.
 -----------
 
 Every interface leaves the block on its own edge, and the pin map is given
-in the following table. Positions are those of run 11. They move with the
+in the following table. Positions are pin centres of run 25, as
+``scripts/handoff_lef.tcl`` reads them from its database. They move with the
 outline, and ``guadalope_sch.pins.txt`` in the hand-off package gives them
 for the database that the package was made from.
 
-.. list-table:: Pins by edge (run 11)
+.. list-table:: Pins by edge (run 25)
    :header-rows: 1
    :widths: 16 34 8 10 32
 
@@ -82,42 +87,44 @@ for the database that the package was made from.
      - ``ing_*`` of channels 0 to 7
      - M4
      - 344
-     - level with ``u_group_lo``'s pins, channel order running downward
+     - y 21.1 to 56.7 um, level with ``u_group_lo``'s pins, channel 0 lowest
+       and channel order running upward
    * - west
      - ``ing_*`` of channels 8 to 15
      - M4
      - 344
-     - level with ``u_group_hi``'s pins
+     - y 123.1 to 158.7 um, level with ``u_group_hi``'s pins, channel 8
+       highest and channel order running downward
    * - west
      - ``ing_slot``
      - M4
      - 16
-     - in the band, y 87.2 to 101.6 um
+     - in the band, y 74.2 to 81.4 um
    * - west
      - ``scan_in[7:4]``, ``scan_out[7:4]``, ``scan_en``, ``test_mode``
      - M4
      - 10
-     - in the band, y 111.0 to 119.7 um
+     - in the band, y 101.3 to 105.6 um
    * - south
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - M5
      - 8
-     - x 152.4 to 159.1 um
+     - x 145.7 to 152.5 um
    * - south
-     - ``core_rst_n``, ``core_clk``
+     - ``core_clk``, ``core_rst_n``
      - M5
      - 2
-     - x 163.7 and 164.7 um, at the elbow
+     - x 143.8 and 144.8 um, at the elbow
    * - south
      - ``xbar_valid``, ``xbar_input``, ``xbar_bp``
      - M5
      - 96
-     - x 169.7 to 215.3 um, each output's six pins together
+     - x 153.4 to 194.5 um, each output's six pins together
    * - notch south
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``
      - M5
      - 82
-     - y 124.2 um, x 167.7 to 214.3 um
+     - y 108.0 um, x 146.1 to 192.7 um
 
 The north and east edges and the notch's west edge carry no signal pin.
 Signals route on M1 to M7, and M8 and M9 carry power alone.
@@ -150,24 +157,26 @@ the clamps and the two power states (all on, PD_HI off).
 The top's grid runs up to M9 and is fed from bumps on a 50 um pitch with
 16 um pads. The grid is aligned so that three columns and two rows of sites
 lie over ``u_group_hi``, VDD_SW and VSS in turn. The other sites alternate
-VDD and VSS. The chip's bump map must keep these sites, because the drop
-figures below count from them. The sites of run 11 are given in the following
-table.
+VDD and VSS, and no site lies in the notch. The chip's bump map must keep
+these sites, because the drop figures below count from them. The 14 sites of
+run 25 are given in the following table. The feed points of the drop
+analysis, which ``make power-sources`` writes from the same map into
+``signoff/guadalope_sch.sources.toml``, lie on them.
 
-==========  ========  ========  ========  ========  ========
-y (um)      x 26.92   x 76.92   x 126.92  x 176.92  x 226.92
-==========  ========  ========  ========  ========  ========
-189.74      VDD_SW    VSS       VDD_SW
-139.74      VSS       VDD_SW    VSS
-89.74       VDD       VSS       VDD       VSS       VDD
-39.74       VSS       VDD       VSS       VDD       VSS
-==========  ========  ========  ========  ========  ========
+==========  ========  ========  ========  ========
+y (um)      x 24.16   x 74.16   x 124.16  x 174.16
+==========  ========  ========  ========  ========
+169.19      VDD_SW    VSS       VDD_SW
+119.19      VSS       VDD_SW    VSS
+69.19       VDD       VSS       VDD       VSS
+19.19       VSS       VDD       VSS       VDD
+==========  ========  ========  ========  ========
 
 In the abstract each supply pin is the set of its own M9 straps under the
-pads of its sites, clipped to the pad (13 straps for VDD, 8 for VDD_SW and 21
-for VSS in run 11). The straps are 2 um wide on a 6 um pitch. The chip places
-its bump vias on these shapes. The abstract obstructs M1 to M9 over the whole
-L.
+pads of its sites, clipped to the pad (11 straps for VDD, 8 for VDD_SW and 19
+for VSS in run 25). A pad covers two or three straps of its own rail. The
+straps are 2 um wide on a 6 um pitch. The chip places its bump vias on these
+shapes. The abstract obstructs M1 to M9 over the whole L.
 
 2.3 Drop
 --------
@@ -175,15 +184,26 @@ L.
 The static drop limit is 3% of each rail at 1.25 times full-load power, which
 is 2.4% at full load. The two levels' drops add, so the top's grid has 2.0%,
 counted from the bumps, and each group's own grid 0.4%, counted from its M6
-pins. The drop of the chip's bumps and package comes on top of this. Neither
-level meets its share yet, as the following table shows.
+pins. The drop of the chip's bumps and package comes on top of this.
+
+The sign-off's drop check has not run on either level, because ``signoff``
+rejects the negative macro power of the locked limits (a ``tool:`` row in
+``signoff/pending``). The figures in the following table therefore come from
+the project's own drop check (``make ir-drop``). It analyses each level at
+1.25 times full load, with every macro at the specification's power and the
+top fed at the points of section 2.2, and gives the drop at full load. The
+top's analysis takes each group as one load on its pins. Both levels are
+within their shares.
 
 ==================  ========  ========  ========  =====
 Level               VDD       VDD_SW    VSS       Run
 ==================  ========  ========  ========  =====
-top grid            2.007%    2.025%    2.889%    11
-group grid          0.60%     \-        0.62%     10
+top grid            0.877%    0.997%    1.009%    25
+group grid          0.227%    \-        0.244%    23
 ==================  ========  ========  ========  =====
+
+Added, the two levels come to at most 1.253% at full load, on VSS, against
+2.4%.
 
 3. Switched domain
 ==================
@@ -320,13 +340,14 @@ the raw pin, and the tester holds it steady while it shifts.
 ``core_clk`` enters on the south edge at the elbow, and ``reg_clk`` on the
 notch's south edge with the register port. Each group block has its own
 tree, and the top's tree clocks the group pins early. Port budgets count from
-the mean clock arrival at the port registers, so the chip's clock to this
-block must arrive that much before the chip's own registers that face it.
-The arrivals measured by sign-off are given in the following table. Skew is
-the largest distance of a port register from the mean, against a limit of
-58.8 ps on ``core_clk`` in ``func``.
+the mean clock arrival at the registers of the level, so the chip's clock to
+this block must arrive that much before the chip's own registers that face
+it. The arrivals measured by sign-off are given in the following table. The
+arrival is the mean over every register of the clock at that level, and skew
+is the largest distance of a port register from that mean, against a limit
+of 58.8 ps on ``core_clk`` in ``func``.
 
-.. list-table:: Clock arrival at the port registers
+.. list-table:: Clock arrival at the registers
    :header-rows: 1
    :widths: 30 13 13 13 19 12
 
@@ -336,31 +357,51 @@ the largest distance of a port register from the mean, against a limit of
      - FF (ps)
      - Skew SS/TT/FF (ps)
      - Run
-   * - top's ``core_clk`` port registers (119)
-     - 502.1
-     - 370.1
-     - 296.1
-     - 16.1 / 9.8 / 7.2
-     - 11
+   * - top's ``core_clk`` registers (3,259), 119 of them at ports
+     - 382.7
+     - 290.8
+     - 238.3
+     - 12.5 / 14.4 / 14.3
+     - 25
    * - register port on ``reg_clk`` (84)
-     - 81.5
-     - 60.0
-     - 48.1
-     - 6.4 / 5.1 / 4.3
-     - 11
-   * - group's port registers behind its own ``core_clk`` pin (1,034)
-     - 267.5
-     - 195.2
-     - 155.5
-     - 36.1 / 33.9 / 33.2
-     - 10
+     - 85.7
+     - 63.5
+     - 51.4
+     - 10.5 / 8.6 / 7.6
+     - 25
+   * - group's registers behind its own ``core_clk`` pin, 1,032 of them at
+       ports
+     - 274.6
+     - 199.7
+     - 158.6
+     - 23.3 / 20.2 / 18.3
+     - 23
+
+The top's rows come from the sign-off run of run 25, and the group's row
+from that of run 23.
 
 Every ``core_clk`` port, the ingress channels included, is budgeted from the
 first row's mean. The ingress channels end on the group's port registers,
-whose own budget takes the top's port logic into account. In run 11 the group
-pins are clocked at 146.5 ps at SS, so those registers see ``core_clk`` about
-414 ps after the block's pin at SS. The skew over all of the top's own
-clock pins is 43.3 ps and the clock slew at TT 31.5 ps (run 11).
+whose own budget takes the top's port logic into account. The sign-off's
+clock figures leave out the group pins, so their arrival was measured with
+OpenSTA on the final database and extraction of run 25, with the ``func``
+constraints at each corner. Each figure in the following table is the mean
+of the early and late arrival under the 5% derates. Taken in the same way,
+the same sessions give the sign-off's arrival at all of the top's 3,259
+``core_clk`` registers to within 0.01 ps.
+
+=======================  ========  ========  ========  =====
+Pin                      SS (ps)   TT (ps)   FF (ps)   Run
+=======================  ========  ========  ========  =====
+``u_group_lo/core_clk``  127.3     95.1      76.8      25
+``u_group_hi/core_clk``  118.0     89.1      72.7      25
+=======================  ========  ========  ========  =====
+
+With the group's own mean of 274.6 ps, the group's registers see ``core_clk``
+about 402 ps (``u_group_lo``) and 393 ps (``u_group_hi``) after the block's
+pin at SS, against the top's mean of 382.7 ps. The top's 3,259 ``core_clk``
+registers lie within 32.1 ps of each other at SS, and the clock slew at the
+top's clock pins is at most 44.0 ps at TT, against 60 ps (run 25).
 
 6. Port budgets
 ===============
@@ -460,31 +501,32 @@ driving cell.
    * - GDS
      - ``guadalope_sch.gds``, ``sch_input_group.gds``
      -
-     - The flow's merge, with both group copies. Sign-off DRC ran on 105 of
-       the top's 525 windows and 36 of the group's 135 and passed, and LVS
-       passed on the group and failed on the top (runs 10, 11).
-       ``scripts/handoff_gds.py`` finds both copies in the top's GDS with the
-       group's own geometry, 177 cells and 497,010 placements alike, and 145
-       library cells written twice over with the same shapes (run 11).
+     - The flow's merge, with both group copies. Sign-off DRC ran on 80 of
+       the top's 396 windows and 36 of the group's 98 and passed, and LVS
+       passed at both levels (runs 23, 25). ``scripts/handoff_gds.py`` finds
+       both copies in the top's GDS with the group's own geometry, 161 cells
+       and 501,577 placements alike. Of those cells 156 are written with
+       other shape counts over the same geometry (runs 23, 25).
    * - LEF
      - ``guadalope_sch.lef``, ``sch_input_group.lef``
      -
      - The top's is written by ``scripts/handoff_lef.tcl``, the group's by the
        flow. Sign-off compared the group's with the abstract that the top was
-       built on and with the group's Liberty pins (run 11). Nothing checks the
+       built on and with the group's Liberty pins (run 25). Nothing checks the
        top's.
    * - Liberty
      - ``guadalope_sch.{ss,tt,ff}.lib``, ``sch_input_group.{ss,tt,ff}.lib``
      - SS, TT, FF
      - The top's by ``scripts/handoff_liberty.tcl`` on sign-off's parasitics,
-       the group's by the flow on its own. The top was signed off on the
-       group's (run 11). Nothing checks the top's against its layout.
+       the group's by the flow on its own, each corner in a session of its
+       own. The top was signed off on the group's (run 25). Nothing checks
+       the top's against its layout.
    * - netlist
      - ``guadalope_sch.v``, ``sch_input_group.v``
      -
      - The flow's final netlists. Sign-off equivalence and gate simulation
        (24 of 24 runs) passed on both, as did the project's scan, clamp,
-       power-up and BIST simulations (run 11).
+       power-up and BIST simulations (runs 23, 25).
    * - SPEF
      - ``*.{ss,tt,ff}.spef``
      - SS, TT, FF
@@ -494,12 +536,12 @@ driving cell.
      - ``*.func.sdc``, ``*.shift.sdc``
      - every corner
      - The project's constraints. Sign-off's constraint checks passed on both
-       levels (runs 10, 11).
+       levels (runs 23, 25).
    * - UPF
      - ``guadalope_sch.upf``
      -
      - Written by hand. Sign-off does not judge it. The four-state clamp
-       simulation of the final netlist stands in (run 11).
+       simulation of the final netlist stands in (run 25).
 
 Figures that rest on the macros' views (``fakeram7_128x64``,
 ``fakeregfile_64x64``) are estimates, because those views are typical only.
@@ -507,27 +549,19 @@ Figures that rest on the macros' views (``fakeram7_128x64``,
 8.2 State
 ---------
 
-Neither level is signed off. Both sign-off runs (runs 10 and 11) ended
-SIGNOFF OPEN, with the items that stand in ``signoff/pending``. The top's run
-repeated on the package of run 11, with the group's views from the package,
-agreed with run 11 on 30 of its 34 checks. It differed on the outline goal
-(51,374 um2 against the 39,000 um2 locked since), on power and drop, which
-stop because the command refuses the locked negative macro power, and on the
-record, which then lacks the power figure. The open items that the chip sees
-are the following.
+Neither level is signed off. The sign-off run of run 23 ended SIGNOFF OPEN
+on power and drop, and that of run 25 on power, drop and levels. Every other
+check passed at both levels. The package of runs 23 and 25 was made by
+``make handoff`` from those runs, and the top's run on the package's views
+(``make handoff-verdict``) ended SIGNOFF OPEN on the same three checks, with
+all 34 checks alike. The open items that the chip sees are the following.
 
-* Setup at SS misses by 9.95 ps on nine endpoints of the matcher loop
-  (run 11).
-* The ``test_mode`` net is unbuffered and exceeds the slew limit on 698 pins
-  (run 11). It is static in both modes.
-* A top VDD strap on M6 shorts to VDD_SW at (147.880, 125.793) um (run 11).
-  LVS counts 564 n-wells of both groups without a tap, because it takes as
-  taps only the tap master that the top places, and the groups place
-  another. Every well of the merged layout holds a tap, and the top now
-  places the groups' tap master.
-* The drop of section 2.3 is over its share on every rail.
-* The group's clock slew at TT is 150.2 ps against 60 ps on one leaf
-  (run 10).
+* Power and drop are not judged by sign-off at either level, because the
+  command refuses the locked negative macro power. The project's own drop
+  check of section 2.3 stands in, and is within its share on every rail.
+* The top's levels check is open because the group's own sign-off is open
+  on those two items.
+* Figures that rest on the macros' typical views are estimates.
 
 9. Not checked
 ==============
@@ -537,13 +571,18 @@ The following has not been checked by any run.
 * The top's LEF and Liberty views against the layout. Sign-off reads the
   database, not these views, and does not judge a block's Liberty against
   its layout.
-* Timing across both levels at once. The project's flat timing reads -68.9 ps
-  of setup and -39.0 to -62.4 ps of hold and leaves 654 drivers without
-  parasitics (run 11), and the group's budgets are not compared with the
-  top's.
+* The group's port budgets against what the top delivers, other than
+  through the project's flat timing, which reads both netlists with their
+  extractions and passes setup at SS by 6.3 ps and hold at FF by 2.6 ps in
+  both modes (runs 23 and 25). It lists 633 outputs on no net, those of the
+  clock tree's dummy loads, which have no wire to extract.
 * DRC outside the sampled windows, antennas (the kit has no rules) and device
   extraction (ASAP7 has no LVS deck, so LVS traces metal and vias to the
   cells' pins).
 * The UPF, the supply of each cell, and behaviour or leakage with PD_HI off,
   beyond the four-state clamp simulation.
-* Any figure of the planned 216 x 180 um outline, which has not been built.
+* Power-on of ``u_group_hi`` with ``test_mode`` held low from a random
+  register state. The testbench passes it from all-zero and all-one starts,
+  but 5 of 30 random starts stop on a group assertion at the first clock
+  edge, because the simulated reset synchronizer starts at its power-on
+  value.

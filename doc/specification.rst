@@ -1025,8 +1025,9 @@ Ports                                     Edge
 ========================================  ==================================
 
 Each ingress port stands level with the group pin that it feeds, two M4
-tracks from its neighbor. ``u_group_lo`` is mirrored, so channel order on the
-west edge runs downward there. The groups' scan pins lie at the west end of
+tracks from its neighbor. The group block's own channel order runs downward,
+which ``u_group_hi`` keeps (channel 8 highest). ``u_group_lo`` is mirrored, so
+its channels run upward on the west edge (channel 0 lowest, run 25). The groups' scan pins lie at the west end of
 their band edges, and the scan ports of their chains face them across the
 band.
 
@@ -1161,16 +1162,17 @@ arranged as follows, with every figure derived by the floorplan scripts from
 the group block's size.
 
 The box is 216.0 x 179.82 um (1.20:1, 38,841 um2), with the notch's corner
-at (144.0, 108.0) um, so the notch is 72.0 x 71.82 um. The west leg is 144 um
-wide and holds a 1.08 um margin, the 4.32 um west strip and one group block
+at (144.072, 108.0) um, so the notch is 71.928 x 71.82 um (run 25). The west
+leg is 143.856 um wide and holds a 1.08 um margin, the 4.32 um west strip and one group block
 137.376 um wide, which leaves 0.14 um to the notch's core edge. The block's
 height follows from its contents at 69% utilization, in steps of 4.32 um, and
-is 69.12 um (68.2% planned). The two blocks leave the band 39.42 um of the
+is 69.12 um (68.2% planned). The two blocks leave the band 39.43 um of the
 177.66 um core height, and ``u_group_hi`` lies wholly north of the notch's
-lower edge.
+lower edge. Its north edge stands 12 nm above the core's, within the die's
+1.08 um margin.
 
-The following table gives the regions and their planned use. The band and
-the east column are the top's rows.
+The following table gives the regions of run 25 and their planned use. The
+band and the east column are the top's rows.
 
 .. list-table:: Regions of the 39,000 um2 outline
    :header-rows: 1
@@ -1181,24 +1183,24 @@ the east column are the top's rows.
      - Contents
      - Planned use
    * - ``u_group_hi``
-     - x 5.40 to 142.78, y 109.62 to 178.74
+     - x 5.47 to 142.85, y 109.63 to 178.75
      - one block, R0
      - 68% of its core
    * - ``u_group_lo``
-     - x 5.40 to 142.78, y 1.08 to 70.20
+     - x 5.47 to 142.85, y 1.08 to 70.20
      - the same block, MX
      - 68% of its core
    * - matcher band
-     - x 5.40 to 142.78, y 70.20 to 109.62
+     - x 5.47 to 142.85, y 70.20 to 109.63
      - credit meters west of its last 43 um, clamps, the groups' wiring
      - about a third of its rows
    * - east column
-     - x 142.78 to 214.92, y 1.08 to 106.92
+     - x 142.85 to 214.92, y 1.08 to 106.92
      - matcher, rate table, slot timer, CSR, register port, crossbar
        registers
      - about a third of its rows
    * - west strip
-     - x 1.08 to 5.40
+     - x 1.08 to 5.47
      - ingress port buffers, clamps of channels 8 to 15 on VDD
      -
 
