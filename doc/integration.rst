@@ -576,9 +576,11 @@ The following has not been checked by any run.
   extractions and passes setup at SS by 6.3 ps and hold at FF by 2.6 ps in
   both modes (runs 23 and 25). It lists 633 outputs on no net, those of the
   clock tree's dummy loads, which have no wire to extract.
-* DRC outside the sampled windows, antennas (the kit has no rules) and device
-  extraction (ASAP7 has no LVS deck, so LVS traces metal and vias to the
-  cells' pins).
+* DRC outside the sampled windows. Each sign-off run draws 36 of the
+  group's 98 windows and 80 of the top's 396, and two more draws of each
+  level passed on the databases of runs 23 and 25, which may overlap.
+* Antennas (the kit has no rules) and device extraction (ASAP7 has no LVS
+  deck, so LVS traces metal and vias to the cells' pins).
 * The UPF, the supply of each cell, and behaviour or leakage with PD_HI off,
   beyond the four-state clamp simulation.
 * Power-on of ``u_group_hi`` with ``test_mode`` held low from a random

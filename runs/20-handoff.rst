@@ -97,7 +97,24 @@ Run 11's package differed from its run on the outline goal, power, drop
 and the record, since the 39,000 um2 goal and the negative macro power were
 locked between the two runs.
 
-4 Not done
+4 Further DRC windows
+=====================
+
+The sign-off's DRC runs the deck on a sample of windows, 36 of the group's
+98 and 80 of the top's 396, and ``--seed`` draws others. Two more draws of
+each level were run on the same databases (``--only drc --seed 2`` and
+``--seed 3``, each with its own ``--out``) and passed::
+
+   group, seed 2   PASS  drc   3 of 3 items passed   36 of 98 windows
+   group, seed 3   PASS  drc   3 of 3 items passed   36 of 98 windows
+   top, seed 2     PASS  drc   3 of 3 items passed   80 of 396 windows
+   top, seed 3     PASS  drc   3 of 3 items passed   80 of 396 windows
+
+The draws may overlap, and how many distinct windows the three draws of a
+level cover was not counted. A top draw took about 13 min at six threads,
+a group draw about 5 min.
+
+5 Not done
 ==========
 
 * Neither level is signed off, and the package carries the verdict SIGNOFF
