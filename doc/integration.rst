@@ -512,15 +512,22 @@ driving cell.
      -
      - The top's is written by ``scripts/handoff_lef.tcl``, the group's by the
        flow. Sign-off compared the group's with the abstract that the top was
-       built on and with the group's Liberty pins (run 25). Nothing checks the
-       top's.
+       built on and with the group's Liberty pins (run 25). ``make
+       check-handoff-views`` reads the top's back against its database: 902
+       of 902 signal pins with their directions on the database's pin
+       shapes, no other pin, the die box as SIZE, and 38 supply shapes on
+       their own straps (run 25).
    * - Liberty
      - ``guadalope_sch.{ss,tt,ff}.lib``, ``sch_input_group.{ss,tt,ff}.lib``
      - SS, TT, FF
      - The top's by ``scripts/handoff_liberty.tcl`` on sign-off's parasitics,
        the group's by the flow on its own, each corner in a session of its
-       own. The top was signed off on the group's (run 25). Nothing checks
-       the top's against its layout.
+       own. The top was signed off on the group's (run 25). ``make
+       check-handoff-views`` holds the top's ports to the netlist, and its
+       2,990 setup, hold and clock-to-output values at each corner to an
+       OpenSTA run on the packaged netlist, SPEF and ``func`` SDC, within
+       0.01 ps (largest difference 0.0011 ps, run 25). ``core_rst_n`` is
+       left out, as described below.
    * - netlist
      - ``guadalope_sch.v``, ``sch_input_group.v``
      -
@@ -546,6 +553,14 @@ driving cell.
 Figures that rest on the macros' views (``fakeram7_128x64``,
 ``fakeregfile_64x64``) are estimates, because those views are typical only.
 
+The top's Liberty gives ``core_rst_n`` an ordinary setup value to
+``core_clk`` (-11.4, -28.2 and -32.8 ps at SS, TT and FF, run 25). The model
+writer takes the worst path of the port's maximum-delay bound, through
+``u_group_hi``'s reset pin, and drops both the bound and its
+``-ignore_clock_latency``. The chip must constrain ``core_rst_n`` as the
+top's ``func`` SDC does, with a maximum delay of one core period from the
+pin and no hold check, and not by this value.
+
 8.2 State
 ---------
 
@@ -568,9 +583,9 @@ all 34 checks alike. The open items that the chip sees are the following.
 
 The following has not been checked by any run.
 
-* The top's LEF and Liberty views against the layout. Sign-off reads the
-  database, not these views, and does not judge a block's Liberty against
-  its layout.
+* The top's LEF beyond its pins and size (obstructions and the open notch),
+  and the Liberty's clock-tree arcs and output slew tables. Sign-off reads
+  the database, not these views.
 * The group's port budgets against what the top delivers, other than
   through the project's flat timing, which reads both netlists with their
   extractions and passes setup at SS by 6.3 ps and hold at FF by 2.6 ps in

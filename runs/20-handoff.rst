@@ -97,7 +97,42 @@ Run 11's package differed from its run on the outline goal, power, drop
 and the record, since the 39,000 um2 goal and the negative macro power were
 locked between the two runs.
 
-4 Further DRC windows
+4 The top's views against its layout
+====================================
+
+``make check-handoff-views`` (``scripts/check_handoff_views.tcl`` and
+``.py``) reads the top's LEF back against run 25's database, and holds each
+corner's Liberty to the packaged netlist and to an OpenSTA session on that
+netlist with the packaged SPEF and ``func`` SDC, set up as the views are
+written (no driving cell on the clock ports, propagated clocks, no port
+delays, loads or derates). It took 2 min 42 s at four threads::
+
+   lef  PASS  lef pins: all 902 signal ports of the database are pins
+   lef  PASS  lef shapes: 902 shapes on 902 pins lie on the database's pin shapes
+   lef  PASS  lef supply shapes: 38 shapes lie on their nets' straps
+   ff   PASS  liberty arcs: each of 2990 values has its figure in the timing
+   ff   PASS  setup_rising fall: 598 values within 0.01 ps, largest difference -0.0011 ps
+   VIEWS CHECK PASS (LEF, and Liberty at SS, TT and FF)
+
+The tolerance of 0.01 ps allows for rounding only, since both sides come from
+the same timer on the same parasitics. Kept with the clock port's driving
+cell, the same session differed by 11.4 to 14.5 ps on every value at SS.
+``make check-handoff-views-bad-input`` fails on a LEF with ``xbar_bp[3]``
+moved by 0.192 um and on an FF Liberty with one setup value raised by 1 ps::
+
+   FAIL  lef shapes: 1 of 902 shapes lie off the database's pin shapes: xbar_bp[3] M5
+   FAIL  setup_rising rise: 1 of 599 values differ by more than 0.01 ps: ing_enq_valid[2]
+
+The check leaves out ``core_rst_n``, whose Liberty setup value (-11.4,
+-28.2 and -32.8 ps at SS, TT and FF) comes from the worst path of its
+maximum-delay bound through ``u_group_hi``'s reset pin, with the bound and
+its ``-ignore_clock_latency`` dropped by the model writer. The integration
+notes tell the chip to constrain the pin as the SDC does. ``scan_en`` and
+``test_mode`` have no arc in ``func``. The clock-tree arcs, output slew
+tables, the LEF's obstructions and the reverse direction of the pin check
+(database shapes covered by the LEF) are not compared.
+
+5 Further DRC windows
 =====================
 
 The sign-off's DRC runs the deck on a sample of windows, 36 of the group's
@@ -114,7 +149,7 @@ The draws may overlap, and how many distinct windows the three draws of a
 level cover was not counted. A top draw took about 13 min at six threads,
 a group draw about 5 min.
 
-5 Not done
+6 Not done
 ==========
 
 * Neither level is signed off, and the package carries the verdict SIGNOFF
@@ -122,4 +157,5 @@ a group draw about 5 min.
   rows.
 * The package was made from databases built by stage targets, not by one
   ``make signoff``.
-* Nothing checks the top's LEF and Liberty against its layout.
+* The LEF's obstructions, the Liberty's clock-tree arcs and its output slew
+  tables are not checked against the layout.

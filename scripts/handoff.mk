@@ -157,3 +157,70 @@ handoff-bad-input:
 	  tests/cases/handoff_report_other_verdict.json > $(HANDOFF_BAD)/same.log
 	grep '^FAIL  verdict' $(HANDOFF_BAD)/same.log
 	@echo "hand-off checks failed on all three bad inputs as expected"
+
+# ------------------------------------------------------------------------------
+# Own check of the top's views
+# ------------------------------------------------------------------------------
+
+# The top's LEF is read back against the final database, and each corner's
+# Liberty is held to the packaged netlist and to an sta session on that
+# netlist with the packaged SPEF and func SDC. Every part writes one log,
+# whose last line is its verdict.
+.PHONY: check-handoff-views check-handoff-views-bad-input
+
+HANDOFF_CHECK   = scripts/check_handoff_views
+HANDOFF_STA     = timeout 1800 sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_NETLIST = $(HANDOFF_TOP)/guadalope_sch.v
+
+# views_lef LEF, LOG
+views_lef = HANDOFF_ODB=$(HANDOFF_TOP_DB).odb HANDOFF_LEF=$(1) $(HANDOFF_OPENROAD) $(HANDOFF_CHECK).tcl > $(2) 2>&1
+
+# views_timing CORNER, LOG: the figures of one corner, with sta's exit status
+views_timing = HANDOFF_LIBS='$(HANDOFF_LIBS_$(1))' HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+  HANDOFF_SDC=$(HANDOFF_TOP)/guadalope_sch.func.sdc HANDOFF_SPEF=$(HANDOFF_TOP)/guadalope_sch.$(1).spef \
+  $(HANDOFF_STA) $(HANDOFF_CHECK).tcl > $(2) 2>&1 && status=0 || status=$$?; echo "VIEWS-EXIT $$status" >> $(2)
+
+# views_liberty LIBERTY, CORNER, LOG: the verdict, added to the corner's log
+views_liberty = $(HANDOFF_PYTHON) $(HANDOFF_CHECK).py --liberty $(1) --netlist $(HANDOFF_NETLIST) \
+  --figures $(3) --corner $(2) >> $(3) 2>&1
+
+# views_corner CORNER: both steps of one corner, each as a recipe line
+define views_corner
+	$(call views_timing,$(1),$(HANDOFF_LOGS)/views-$(1).log)
+	$(call views_liberty,$(HANDOFF_TOP)/guadalope_sch.$(1).lib,$(1),$(HANDOFF_LOGS)/views-$(1).log) || true
+
+endef
+
+check-handoff-views: kit-libs
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_LOGS)/views-*.log
+	$(call views_lef,$(HANDOFF_TOP)/guadalope_sch.lef,$(HANDOFF_LOGS)/views-lef.log) || true
+	$(foreach corner,ss tt ff,$(call views_corner,$(corner)))
+	@failed=0; \
+	for part in lef ss tt ff; do \
+	  log=$(HANDOFF_LOGS)/views-$$part.log; \
+	  grep -E '^(PASS|FAIL|note) ' $$log | sed "s/^/$$part  /" || true; \
+	  verdict=$$(tail -n 1 $$log); \
+	  case "$$verdict" in *"CHECK PASS"*) ;; *) failed=1; echo "$$part  $$verdict" ;; esac; \
+	done; \
+	if [ $$failed = 1 ]; then echo "VIEWS CHECK FAIL"; exit 1; fi; \
+	echo "VIEWS CHECK PASS (LEF, and Liberty at SS, TT and FF)"
+
+# A copy of the LEF with xbar_bp[3] moved by 0.192 um, and a copy of the FF
+# Liberty with the setup value of ing_enq_valid[2] raised by 1 ps. Each must
+# fail with its own line.
+HANDOFF_VIEWS_BAD = $(HANDOFF_LOGS)/views_bad_input
+
+check-handoff-views-bad-input: kit-libs
+	rm -rf $(HANDOFF_VIEWS_BAD)
+	mkdir -p $(HANDOFF_VIEWS_BAD)
+	$(HANDOFF_PYTHON) tests/cases/handoff_views_bad.py lef $(HANDOFF_TOP)/guadalope_sch.lef 'xbar_bp[3]' 0.192 \
+	  > $(HANDOFF_VIEWS_BAD)/guadalope_sch.lef
+	! $(call views_lef,$(HANDOFF_VIEWS_BAD)/guadalope_sch.lef,$(HANDOFF_VIEWS_BAD)/lef.log)
+	grep '^FAIL  lef shapes: 1 of .* xbar_bp\[3\] M5' $(HANDOFF_VIEWS_BAD)/lef.log
+	$(HANDOFF_PYTHON) tests/cases/handoff_views_bad.py liberty $(HANDOFF_TOP)/guadalope_sch.ff.lib 'ing_enq_valid[2]' 1 \
+	  > $(HANDOFF_VIEWS_BAD)/guadalope_sch.ff.lib
+	$(call views_timing,ff,$(HANDOFF_VIEWS_BAD)/liberty-ff.log)
+	! $(call views_liberty,$(HANDOFF_VIEWS_BAD)/guadalope_sch.ff.lib,ff,$(HANDOFF_VIEWS_BAD)/liberty-ff.log)
+	grep '^FAIL  setup_rising rise: 1 of .* ing_enq_valid\[2\]' $(HANDOFF_VIEWS_BAD)/liberty-ff.log
+	@echo "view checks failed on both bad inputs as expected"

@@ -29,10 +29,11 @@ signoff-top-run: signoff-top-build signoff-group-run
 	$(call ci_step,top-signoff,signoff run signoff/guadalope_sch.toml -D views=$(VIEWS_FINAL_DIR) \
 	  --out $(SIGNOFF_OUT)/guadalope_sch && $(call signoff_verdict,$(SIGNOFF_LOGS)/top-signoff.log,PASS))
 
-# The hand-off package is made from the signed-off databases, and the top's
-# sign-off on the package's views must give the same verdict.
+# The hand-off package is made from the signed-off databases, the top's
+# sign-off on the package's views must give the same verdict, and the top's
+# LEF and Liberty must agree with its layout.
 signoff-handoff: signoff-top-run
-	$(call ci_step,handoff,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 handoff handoff-verdict)
+	$(call ci_step,handoff,$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 handoff handoff-verdict check-handoff-views)
 
 # The project's own checks of what the command does not measure
 signoff-scripts: signoff-top-build

@@ -127,7 +127,7 @@ given in the following table.
 | `make sim-scan`, `sim-clamp`, `sim-powerup`, `sim-bist` | the final netlist's scan shift, four-state clamp, power-up and BIST simulations |
 | `make ir-drop` | the drop of both levels with every macro at the specification's power, which stands in for the sign-off's drop check |
 | `make power-sources`, `check-power-sources` | the sign-off's feed points written from the floorplan's bump map into `signoff/guadalope_sch.sources.toml`, and compared with it |
-| `make handoff`, `handoff-verdict` | the hand-off package of both levels from the signed-off databases, and the top's sign-off on the package's views |
+| `make handoff`, `handoff-verdict`, `check-handoff-views` | the hand-off package of both levels from the signed-off databases, the top's sign-off on the package's views, and the top's LEF and Liberty held to its layout |
 | `make signoff` | all of the above and both sign-off runs |
 | `make ci` | the landing check |
 
