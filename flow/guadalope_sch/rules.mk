@@ -149,7 +149,7 @@ do-route-top:
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
 # ECO rounds on the routed database (flow/lib/eco_round.tcl), on the group's
-# final views: slew at FF, setup at SS, then hold at FF in functional and
+# final views: slew at FF and SS, setup at SS, then hold at FF in functional and
 # shift mode, each on parasitics extracted from the routed database in a
 # session that holds its corner alone. The final stage takes the last round's database.
 TOP_FINAL_FILES = $(addprefix $(TOP_VIEWS)/sch_input_group.,lef ss.lib ff.lib)
@@ -161,17 +161,20 @@ TOP_ECO_SETUP_MARGIN ?= 5
 # at -23.5 ps where the top's sign-off read -6.73 ps at FF (run 20).
 TOP_ECO_HOLD_MARGIN  ?= 12
 
-# A design round comes first, at FF, where the matcher's long nets had the
-# worst slew on extracted wires (run 24: 33 pins at FF, 17 at SS). Its
-# margin is in percent, as the flow's slew margin.
+# Design rounds come first, at FF, where the matcher's long nets had the
+# worst slew on extracted wires (run 24: 33 pins at FF, 17 at SS), and then
+# at SS, where run 27 still left two pins 6 ps over the limit after the FF
+# round had found none. The margin is in percent, as the flow's slew margin.
 TOP_ECO_SLEW_MARGIN ?= 20
+TOP_ECO_SLEW_CORNERS = FF SS
 
 eco-top: route-top
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_ECO_IN),$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS)/5_2_route.odb,do-eco-top)
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_ECO_IN),$(TOP_ECO_SLEW_CORNERS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS)/5_2_route.odb,do-eco-top)
 
 do-eco-top: kit-libs
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_eco_slew.odb,constraints/guadalope_sch.func.sdc,design,$(TOP_ECO_SLEW_MARGIN),$(TOP_WORK)/eco_slew,$(TOP_THREADS),$(TOP_ECO_ARGS))
-	$(call eco_round,$(TOP_SS_LIBS),$(TOP_RESULTS)/5_2_eco_slew.odb,$(TOP_RESULTS)/5_2_eco_setup.odb,constraints/guadalope_sch.func.sdc,setup,$(TOP_ECO_SETUP_MARGIN),$(TOP_WORK)/eco_setup,$(TOP_THREADS),$(TOP_ECO_ARGS))
+	$(call eco_round,$(TOP_SS_LIBS),$(TOP_RESULTS)/5_2_eco_slew.odb,$(TOP_RESULTS)/5_2_eco_slew_ss.odb,constraints/guadalope_sch.func.sdc,design,$(TOP_ECO_SLEW_MARGIN),$(TOP_WORK)/eco_slew_ss,$(TOP_THREADS),$(TOP_ECO_ARGS))
+	$(call eco_round,$(TOP_SS_LIBS),$(TOP_RESULTS)/5_2_eco_slew_ss.odb,$(TOP_RESULTS)/5_2_eco_setup.odb,constraints/guadalope_sch.func.sdc,setup,$(TOP_ECO_SETUP_MARGIN),$(TOP_WORK)/eco_setup,$(TOP_THREADS),$(TOP_ECO_ARGS))
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_eco_setup.odb,$(TOP_RESULTS)/5_2_eco_hold.odb,constraints/guadalope_sch.func.sdc,hold,$(TOP_ECO_HOLD_MARGIN),$(TOP_WORK)/eco_hold,$(TOP_THREADS),$(TOP_ECO_ARGS))
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_eco_hold.odb,$(TOP_RESULTS)/5_2_eco_shift.odb,constraints/guadalope_sch.shift.sdc,hold,$(TOP_ECO_HOLD_MARGIN),$(TOP_WORK)/eco_shift,$(TOP_THREADS),$(TOP_ECO_ARGS))
 	cp $(TOP_RESULTS)/5_2_eco_shift.odb $(TOP_RESULTS)/5_2_route.odb
