@@ -72,6 +72,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 23   sch_input_group  sign-off        +7.62     0.0        +0.70  0         0       6,190
 24   guadalope_sch    sign-off        +6.25     0.0        +11.6  0         0       \-
 25   guadalope_sch    sign-off        +6.33     0.0        +11.6  0         0       4,100 (top)
+26   sch_input_group  sign-off        +7.62     0.0        +0.70  0         0       6,190
+27   guadalope_sch    sign-off        +5.16     0.0        +11.0  0         0       \-
+28   guadalope_sch    sign-off        +5.21     0.0        +11.1  0         0       4,093 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -138,6 +141,11 @@ the top's own cell and macro area that the target check reads (run 25).
 Their sign-off runs were made again with relative build paths on commit
 ``3093f9b``, with the same figures, and the hand-off package was made from
 them (``runs/20-handoff.rst``).
+Runs 26 to 28 (``runs/21-make-signoff.rst``) are ``make signoff``: run 26
+the group and run 27 the top of its first invocation from an empty build
+folder, and run 28 the top again from its ECO stage with the design round
+at SS. Their rows give ``signoff``'s figures as for runs 23 to 25. Run 27
+failed the sign-off's slew check on two pins at SS.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -51,6 +51,9 @@ sign-off runs of commit `3093f9b`, and the top's sign-off on the package's
 views ends exactly as the top's own run, SIGNOFF OPEN with all 34 checks
 alike (`runs/20-handoff.rst`).
 
+`make signoff` has run from an empty build folder, and again after a fix
+of the top's slew repair, with the result given under open items.
+
 The project's own checks stand in where `signoff` cannot judge.
 On both routed levels, flat timing passes in both modes at every corner
 (setup +6.3 ps at SS, hold +2.6 ps at FF), as do the target check, the
@@ -170,7 +173,12 @@ to a cache folder.
   synchronizer starts at its power-on value.
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- `make signoff` has not yet been run as one invocation from a clean
-  checkout. Runs 23 and 25 were built by stage targets, in about 1 h 50 min
-  for the group and 1 h 30 min for the top at seven or eight threads, and
-  each sign-off run takes 20 to 30 min.
+- `make signoff` from an empty build folder (commit `3093f9b`, eight
+  threads) built the group in 1 h 53 min and the top in 49 min, but the
+  top's sign-off failed on two slew pins at SS (run 27, 0.326 ns against
+  0.32 ns). The top's ECO stage now repairs slew at SS as well. The same
+  command run again in that folder (commit `b78ff1f`, 1 h 36 min) redid the
+  top from its ECO stage (run 28) and passed every step except the two
+  sign-off verdicts, which are SIGNOFF OPEN on the `tool:` rows and the
+  levels check (`runs/21-make-signoff.rst`). A single invocation from an
+  empty folder with the current flow has not been run.
