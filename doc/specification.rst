@@ -1371,9 +1371,13 @@ made before the occupancy bitmaps were sized (section 14.7).
 
 The macros' Liberty views charge 1.345 pJ on every clock edge, so with both
 clocks free-running a ``fakeregfile_64x64`` reads about 4.7 mW in the
-workload and the rate table about 2.3 mW. The power analysis therefore adds
--2.7 mW to each ``fakeregfile_64x64`` and -0.8 mW to the rate table, so that
-each counts at the figure in the table above.
+workload and the rate table about 2.3 mW. The power and drop analyses of
+sign-off count each macro at that Liberty figure, and each group at its own
+run's power. The drop at every node of a resistive grid rises with the
+current of each load, and both Liberty figures are above the figures in the
+table above, so a drop within its share at the Liberty figures is within it
+at the specification's figures. The project's own drop check still counts
+every macro at the figures in the table, at 1.25 times full load.
 
 The port budgets are given in the following table. Input and output delays
 count from the mean clock arrival at the port registers.

@@ -16,7 +16,7 @@ IR_TOP_POWER   ?= $(BUILD)/signoff/guadalope_sch/power/instances.tsv
 
 # Specification's macro figures, the load factor and the typical supply
 IR_SETTINGS = IR_SETRC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-  IR_MACRO_MW='fakeregfile_64x64 2.0 fakeram7_128x64 1.5' IR_TOLERANCE_MW=0.2 \
+  IR_MACRO_MW='fakeregfile_64x64 2.0 fakeram7_128x64 1.5' \
   IR_SCALE=1.25 IR_SUPPLY=0.70
 
 # ir_group_run POWER, LIMITS
@@ -81,3 +81,41 @@ ir-drop-bad-input:
 	if [ -z "$(IR_CASES)" ]; then echo "no case in tests/cases"; failures=1; fi; \
 	if [ $$failures -ne 0 ]; then echo "IR BAD INPUT FAIL ($$failures cases)"; exit 1; fi; \
 	echo "IR BAD INPUT SHOWN ($(words $(IR_CASES)) cases)"
+
+# ------------------------------------------------------------------------------
+# Placement estimate at the Liberty figures
+# ------------------------------------------------------------------------------
+
+# A grid change is judged before routing. Every macro draws its Liberty
+# figure in the workload, as in sign-off, and the logic's total (the group's
+# from its sign-off table, the top's an estimate) is spread over the placed
+# cells by area.
+IR_PLACE_DIR      ?= $(IR_DIR)/place
+IR_LIBERTY_MW      = fakeregfile_64x64 4.712 fakeram7_128x64 2.3
+IR_GROUP_LOGIC_MW ?= 4.98
+IR_TOP_LOGIC_MW   ?= 8.0
+IR_PLACE_TABLE     = timeout 600 openroad -no_init -no_splash -exit -threads 1 scripts/ir_place_table.tcl
+IR_PLACE_SETTINGS  = IR_SETRC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_MACRO_MW='$(IR_LIBERTY_MW)' \
+  IR_SCALE=1.0 IR_SUPPLY=0.70
+
+.PHONY: ir-drop-place-group ir-drop-place-top
+
+ir-drop-place-group: place-group
+	mkdir -p $(IR_PLACE_DIR)/group
+	TABLE_ODB=$(GROUP_RESULTS)/3_place.odb TABLE_MACRO_MW='$(IR_LIBERTY_MW)' TABLE_LOGIC_MW=$(IR_GROUP_LOGIC_MW) \
+	  TABLE_OUT=$(IR_PLACE_DIR)/group/instances.tsv $(IR_PLACE_TABLE)
+	IR_OUT=$(IR_PLACE_DIR)/group $(IR_PLACE_SETTINGS) IR_LEVEL=group IR_ODB=$(GROUP_RESULTS)/3_place.odb \
+	  IR_POWER=$(IR_PLACE_DIR)/group/instances.tsv IR_LIMITS=$(IR_GROUP_LIMITS) $(IR_OPENROAD) \
+	  2>&1 | tee $(IR_PLACE_DIR)/group/check.log
+	grep -q '^IR DROP PASS' $(IR_PLACE_DIR)/group/check.log
+
+ir-drop-place-top: ir-drop-place-group place-top
+	mkdir -p $(IR_PLACE_DIR)/top
+	TABLE_ODB=$(TOP_RESULTS)/3_place.odb TABLE_MACRO_MW='$(IR_LIBERTY_MW) sch_input_group 0' \
+	  TABLE_LOGIC_MW=$(IR_TOP_LOGIC_MW) TABLE_OUT=$(IR_PLACE_DIR)/top/instances.tsv $(IR_PLACE_TABLE)
+	IR_OUT=$(IR_PLACE_DIR)/top $(IR_PLACE_SETTINGS) IR_LEVEL=top IR_ODB=$(TOP_RESULTS)/3_place.odb \
+	  IR_POWER=$(IR_PLACE_DIR)/top/instances.tsv IR_LIMITS=signoff/guadalope_sch.limits.toml \
+	  IR_SOURCES=signoff/guadalope_sch.sources.toml IR_BLOCK=sch_input_group \
+	  IR_GROUP_POWER=$(IR_PLACE_DIR)/group/instances.tsv IR_GROUP_LIMITS=$(IR_GROUP_LIMITS) IR_MODEL=abstract \
+	  $(IR_OPENROAD) 2>&1 | tee $(IR_PLACE_DIR)/top/check.log
+	grep -q '^IR DROP PASS' $(IR_PLACE_DIR)/top/check.log

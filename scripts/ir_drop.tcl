@@ -110,7 +110,7 @@ proc worst_drops {path supply ground groups} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {IR_LEVEL IR_ODB IR_POWER IR_LIMITS IR_SETRC IR_MACRO_MW IR_SCALE IR_SUPPLY IR_TOLERANCE_MW IR_OUT} {
+foreach name {IR_LEVEL IR_ODB IR_POWER IR_LIMITS IR_SETRC IR_MACRO_MW IR_SCALE IR_SUPPLY IR_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "missing input: $name is not set" }
 }
 if {[llength $failures] > 0} { finish }
@@ -118,7 +118,6 @@ if {[llength $failures] > 0} { finish }
 set level     $::env(IR_LEVEL)
 set scale     $::env(IR_SCALE)
 set supply    $::env(IR_SUPPLY)
-set tolerance $::env(IR_TOLERANCE_MW)
 set spec_mw   $::env(IR_MACRO_MW)
 set output    $::env(IR_OUT)
 set model     [expr {[info exists ::env(IR_MODEL)] && $::env(IR_MODEL) ne "" ? $::env(IR_MODEL) : "abstract"}]
@@ -145,9 +144,9 @@ if {$level eq "top"} {
 foreach path $files {
   if {![file readable $path] || [file size $path] == 0} { fail "missing input: $path" }
 }
-if {![string is double -strict $scale] || ![string is double -strict $supply] || ![string is double -strict $tolerance]
+if {![string is double -strict $scale] || ![string is double -strict $supply]
     || [llength $spec_mw] % 2 != 0} {
-  fail "unparsed figures: scale $scale, supply $supply, tolerance $tolerance, macros $spec_mw"
+  fail "unparsed figures: scale $scale, supply $supply, macros $spec_mw"
 }
 if {[llength $failures] > 0} { finish }
 file mkdir $output
@@ -160,7 +159,6 @@ if {![dict exists $limits ir_drop_pct]} {
   finish
 }
 set limit_pct [dict get $limits ir_drop_pct]
-set macro_offsets [toml_numbers $::env(IR_LIMITS) power.macro_mw]
 if {$level eq "top"} {
   set group_limits [toml_numbers $::env(IR_GROUP_LIMITS) limits]
   if {![dict exists $group_limits ir_drop_pct]} {
@@ -174,27 +172,23 @@ set power [read_power $::env(IR_POWER)]
 if {[llength $failures] > 0} { finish }
 
 # ------------------------------------------------------------------------------
-# Macro power before and after the correction
+# Macro power, Liberty against specification
 # ------------------------------------------------------------------------------
 
-# The Liberty figure of each macro, the locked limits' correction and the
-# result against the specification's figure
+# Sign-off counts each macro at its Liberty figure. Its drop bounds the drop
+# at the specification's figure only while no macro reads below that figure.
 set table [open $output/macros.txt w]
-puts $table [format "%-36s %-18s %10s %10s %10s %8s %8s  %s" \
-  instance cell liberty_mW offset_mW after_mW spec_mW diff_mW within]
+puts $table [format "%-36s %-18s %10s %8s %8s  %s" instance cell liberty_mW spec_mW diff_mW at_least_spec]
 dict for {instance entry} $power {
   lassign $entry cell watts
   if {![dict exists $spec_mw $cell]} { continue }
-  set before [expr {1e3 * $watts}]
-  set offset [expr {[dict exists $macro_offsets $cell] ? [dict get $macro_offsets $cell] : 0.0}]
-  set after  [expr {$before + $offset}]
-  set spec   [dict get $spec_mw $cell]
-  set within [expr {abs($after - $spec) <= $tolerance ? "yes" : "no"}]
-  puts $table [format "%-36s %-18s %10.3f %10.3f %10.3f %8.3f %+8.3f  %s" \
-    $instance $cell $before $offset $after $spec [expr {$after - $spec}] $within]
-  if {$within eq "no"} {
-    fail [format "macro %s (%s): %.3f mW after the correction, more than %.1f mW from %.1f mW" \
-      $instance $cell $after $tolerance $spec]
+  set liberty [expr {1e3 * $watts}]
+  set spec    [dict get $spec_mw $cell]
+  set above   [expr {$liberty >= $spec ? "yes" : "no"}]
+  puts $table [format "%-36s %-18s %10.3f %8.3f %+8.3f  %s" $instance $cell $liberty $spec [expr {$liberty - $spec}] $above]
+  if {$above eq "no"} {
+    fail [format "macro %s (%s): %.3f mW in the power run, below the specification's %.1f mW" \
+      $instance $cell $liberty $spec]
   }
 }
 close $table

@@ -79,12 +79,13 @@ top_layer = "M7"                   # M8 and M9 carry power only
 [limits]
 ir_drop_pct = 2.0
 
-# The figure below is added to the power that the kit's Liberty view gives the
-# macro in the workload. That view charges 1.345 pJ on each edge of the rate
-# table's free-running clock, about 2.3 mW at 850 MHz, and the specification
-# counts the rate table at 1.5 mW.
-[power.macro_mw]
-fakeram7_128x64 = -0.8
+# No figure is added to the macros' power. The kit's Liberty view of the rate
+# table charges 1.345 pJ on each edge of its free-running clock, about 2.3 mW
+# in the workload against the specification's 1.5 mW, and each group counts
+# at its own run's power, with its register files at their Liberty figure.
+# The drop at every node of a resistive grid rises with the current of each
+# load, so a drop within this share at that power is within it at the
+# specification's.
 
 # ------------------------------------------------------------------------------
 # Goals

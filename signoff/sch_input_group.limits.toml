@@ -33,9 +33,9 @@ top_layer = "M7"
 [limits]
 ir_drop_pct = 0.4
 
-# The figure below is added to the power that the kit's Liberty view gives each
-# macro in the workload. That view charges 1.345 pJ on each edge of both
-# free-running clocks, about 4.7 mW at 850 MHz with the data pins, and the
-# specification counts each two-port macro at 2 mW.
-[power.macro_mw]
-fakeregfile_64x64 = -2.7
+# No figure is added to the macros' power. The kit's Liberty view of
+# fakeregfile_64x64 charges 1.345 pJ on each edge of both free-running clocks,
+# about 4.7 mW in the workload against the specification's 2 mW, and signoff
+# can only add to a macro's figure. The drop at every node of a resistive grid
+# rises with the current of each load, so a drop within this share with the
+# macros at the Liberty figure is within it at the specification's.

@@ -42,7 +42,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offs
 
 # Global straps. M8 and M9 carry power alone, at the 2 um widest strap and
 # the 1 um spacing of wide metal, so each rail covers a third of the layer.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+# The drop analysis feeds each group's whole current into the middle of its
+# M6 pin straps (x = 74.16 um), so the M7 pair sits there, VSS on the middle
+# and VDD 0.84 um west of it. With the pair 2.7 um apart the M6 run from the
+# middle to the nearest via set each group's worst point, 13.7 mV on
+# VDD_SW at the Liberty power of the register files.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.296 -pitch 5.4 -offset 2.04 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 
