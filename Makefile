@@ -408,3 +408,4 @@ include scripts/timing.mk
 include scripts/ir.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/powerup.mk

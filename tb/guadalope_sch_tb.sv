@@ -57,8 +57,9 @@ module guadalope_sch_tb;
   // Design
   // ----------------------------------------------------------------------------
 
-  // Both reset pins start high and fall at time zero. The falling edge clears
-  // the synchronisers before the first clock edge, whatever their start.
+  // Both reset pins start high and fall at time zero, or +reset_fall_ns later.
+  // The falling edge clears the synchronisers on the pins before the first
+  // clock edge, whatever their start.
   logic          core_rst_n = 1'b1;
   logic          reg_rst_n  = 1'b1;
   logic          test_mode  = 1'b0;
@@ -212,10 +213,12 @@ module guadalope_sch_tb;
   // Run control and reporting
   // ----------------------------------------------------------------------------
 
-  string       test_name   = "workload";
-  int          seed        = 1;
-  bit          board_reset = 1'b0;
-  int          errors      = 0;
+  string       test_name     = "workload";
+  int          seed          = 1;
+  bit          board_reset   = 1'b0;
+  real         reset_fall_ns = 0.0;
+  bit          power_on      = 1'b0;
+  int          errors        = 0;
   int unsigned random_state;
   sch_model    model;
 
@@ -985,7 +988,23 @@ module guadalope_sch_tb;
   // held for the first cycles, so that the group takes its reset from the pin
   // at that edge and its assertions judge no state from before the reset.
   // +board_reset keeps test_mode low throughout, as the board holds it.
+  //
+  // A random start is deposited at time zero, on the reset net of u_group_hi
+  // too, which is the pin ANDed with CTRL.hi_reset. In Verilator a pin that
+  // falls in that same time step reaches this net only at the first clock
+  // edge. +reset_fall_ns holds the pins high after the deposit and lowers them
+  // before the first rising edge, as at power-on.
   task automatic apply_reset();
+    if (reset_fall_ns >= period_ns / 2.0)
+      fail($sformatf("reset_fall_ns %0.3f is not before the first rising edge at %0.3f ns", reset_fall_ns, period_ns / 2.0));
+    if (power_on && reset_fall_ns <= 0.0)
+      fail("power_on needs reset_fall_ns above zero");
+    if (power_on)
+      hold_clears();
+    if (reset_fall_ns > 0.0)
+      #(reset_fall_ns);
+    if (power_on)
+      release_clears();
     core_reset_hold = 16;
     core_rst_n      = 1'b0;
     reg_rst_n       = 1'b0;
@@ -999,6 +1018,48 @@ module guadalope_sch_tb;
     reg_rst_n = 1'b1;
     wait_phase();
   endtask
+
+  // Asynchronous clears at power-on
+  // sch_sync clears on the falling edge of rst_n in simulation but on the low
+  // level in silicon, so a clear that starts low from a random start never
+  // acts before the first clock edge. +power_on holds every clear high from
+  // time zero and releases it with the pins, which gives each clear that is
+  // low then a falling edge. The names exist only in the RTL, so the netlist
+  // builds leave POWER_ON_CLEAR undefined.
+`ifdef POWER_ON_CLEAR
+  task automatic hold_clears();
+    $display("power-on clears at %0.3f ns: core %b reg %b lo %b hi %b request %b done %b",
+             $realtime,
+             dut.u_core_reset_sync.rst_n,
+             dut.u_reg_reset_sync.rst_n,
+             dut.u_group_lo.u_reset_sync.rst_n,
+             dut.u_group_hi.u_reset_sync.rst_n,
+             dut.u_reg_port.u_request_sync.rst_n,
+             dut.u_reg_port.u_done_sync.rst_n);
+    force dut.u_core_reset_sync.rst_n = 1'b1;
+    force dut.u_reg_reset_sync.rst_n = 1'b1;
+    force dut.u_group_lo.u_reset_sync.rst_n = 1'b1;
+    force dut.u_group_hi.u_reset_sync.rst_n = 1'b1;
+    force dut.u_reg_port.u_request_sync.rst_n = 1'b1;
+    force dut.u_reg_port.u_done_sync.rst_n = 1'b1;
+  endtask
+
+  task automatic release_clears();
+    release dut.u_core_reset_sync.rst_n;
+    release dut.u_reg_reset_sync.rst_n;
+    release dut.u_group_lo.u_reset_sync.rst_n;
+    release dut.u_group_hi.u_reset_sync.rst_n;
+    release dut.u_reg_port.u_request_sync.rst_n;
+    release dut.u_reg_port.u_done_sync.rst_n;
+  endtask
+`else
+  task automatic hold_clears();
+    fail("power_on needs a build with POWER_ON_CLEAR defined");
+  endtask
+
+  task automatic release_clears();
+  endtask
+`endif
 
   // Every slot boundary around a change of hi_enable carries full backpressure,
   // so the exact slot in which the write lands cannot change a match.
@@ -1922,6 +1983,8 @@ module guadalope_sch_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     board_reset = $test$plusargs("board_reset");
+    void'($value$plusargs("reset_fall_ns=%f", reset_fall_ns));
+    power_on = $test$plusargs("power_on");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     for (int n = 0; n < test_name.len(); n++)
       random_state = random_state * 31 + test_name[n];
