@@ -186,14 +186,16 @@ is 2.4% at full load. The two levels' drops add, so the top's grid has 2.0%,
 counted from the bumps, and each group's own grid 0.4%, counted from its M6
 pins. The drop of the chip's bumps and package comes on top of this.
 
-The sign-off's drop check has not run on either level, because ``signoff``
-rejects the negative macro power of the locked limits (a ``tool:`` row in
-``signoff/pending``). The figures in the following table therefore come from
-the project's own drop check (``make ir-drop``). It analyses each level at
-1.25 times full load, with every macro at the specification's power and the
-top fed at the points of section 2.2, and gives the drop at full load. The
-top's analysis takes each group as one load on its pins. Both levels are
-within their shares.
+Sign-off counts each macro at its Liberty power, about 4.7 mW for each
+register file and 2.3 mW for the rate table against the specification's
+2 mW and 1.5 mW. Since the drop at every node rises with each load, a drop
+within its share at the Liberty power is within it at the specification's.
+The sign-off's drop check has not yet judged a routed database of the
+current grids. The figures in the following table come from the project's
+own drop check (``make ir-drop``) on the routed databases of the earlier
+grids, at 1.25 times full load with every macro at the specification's
+power, given at full load. The top's analysis takes each group as one load
+on its pins.
 
 ==================  ========  ========  ========  =====
 Level               VDD       VDD_SW    VSS       Run
@@ -204,6 +206,11 @@ group grid          0.227%    \-        0.244%    23
 
 Added, the two levels come to at most 1.253% at full load, on VSS, against
 2.4%.
+
+The grids were then strengthened for the Liberty power, the group's around
+its register files and the top's M7 over the groups' middle. On placed
+databases at that power, the group reads 0.296% and the top 1.652%
+(VDD_SW), as estimates (runs 29b and 29e).
 
 3. Switched domain
 ==================
@@ -564,18 +571,16 @@ pin and no hold check, and not by this value.
 8.2 State
 ---------
 
-Neither level is signed off. The sign-off run of run 23 ended SIGNOFF OPEN
-on power and drop, and that of run 25 on power, drop and levels. Every other
-check passed at both levels. The package of runs 23 and 25 was made by
-``make handoff`` from those runs, and the top's run on the package's views
-(``make handoff-verdict``) ended SIGNOFF OPEN on the same three checks, with
-all 34 checks alike. The open items that the chip sees are the following.
+Neither level is signed off. The package of runs 23 and 25 was made by
+``make handoff`` from their sign-off runs, which ended SIGNOFF OPEN on power,
+drop and the top's levels check under the earlier limits, with every other
+check passing. The open items that the chip sees are the following.
 
-* Power and drop are not judged by sign-off at either level, because the
-  command refuses the locked negative macro power. The project's own drop
-  check of section 2.3 stands in, and is within its share on every rail.
-* The top's levels check is open because the group's own sign-off is open
-  on those two items.
+* Power and drop have not been judged by sign-off on a routed database, and
+  the grids have changed since runs 23 and 25. The own drop check of section
+  2.3 is within its share on every rail of those runs.
+* The top's levels check needs the group's own sign-off to pass on the same
+  GDS.
 * Figures that rest on the macros' typical views are estimates.
 
 9. Not checked

@@ -1307,6 +1307,15 @@ end too. The top's straps on M1 to M6 are cut back 0.4 um from each group's
 outline after the grid is built, so that no top strap reaches a block's own
 metal.
 
+Each register file of a group takes its supply from M5 straps of 0.12 um at
+a 1.35 um pitch, which cross every M4 bar of the macro and join the group's
+M6 straps. At the Liberty power of the register files the straps of a
+2.7 um pitch left the macros 3.0 mV below the M6 pins, over the group's
+share of the drop. The drop analysis feeds each group's current into the
+middle of its M6 pin straps (x = 74.16 um in the top), so the top's M7 pair
+of VDD and VSS, 0.84 um apart on a 5.4 um pitch, is placed with VSS on that
+middle and VDD just west of it.
+
 14.9 Threshold voltages
 -----------------------
 

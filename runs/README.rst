@@ -75,6 +75,12 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 26   sch_input_group  sign-off        +7.62     0.0        +0.70  0         0       6,190
 27   guadalope_sch    sign-off        +5.16     0.0        +11.0  0         0       \-
 28   guadalope_sch    sign-off        +5.21     0.0        +11.1  0         0       4,093 (top)
+29a  sch_input_group  placement       +105.1    0.0        -6.3   \-        \-      5,832
+29b  sch_input_group  global route    +5.1      0.0        +6.0   0         \-      5,827
+29c  sch_input_group  placement       +66.2     0.0        -9.3   \-        \-      5,831
+29d  guadalope_sch    placement       +0.1      0.0        \-     \-        \-      \-
+29e  guadalope_sch    placement       +0.8      0.0        \-     \-        \-      \-
+30   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -146,6 +152,15 @@ the group and run 27 the top of its first invocation from an empty build
 folder, and run 28 the top again from its ECO stage with the design round
 at SS. Their rows give ``signoff``'s figures as for runs 23 to 25. Run 27
 failed the sign-off's slew check on two pins at SS.
+Runs 29a to 29e (``runs/23-liberty-drop-grids.rst``) judge the grids at
+the macros' Liberty power on placed databases: 29a the group of the flow
+before, 29b and 29c denser macro straps (29b also through global routing),
+29d the top on 29a's group and 29e the top with its M7 pair on the groups'
+middle, on 29b's group. Their area is the placed cell and macro area of the
+group. Run 30 is the group of ``make signoff`` on commit ``5f8ad95`` at ten
+threads. It routed with no violation, and its row gives the global-route
+timing, but its first ECO round stopped in the router on a pin access
+failure (``runs/24-make-signoff-liberty.rst``).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -1,0 +1,35 @@
+==================================================
+Run 30 onward: make signoff on the Liberty grids
+==================================================
+
+``make signoff`` was run on commit ``5f8ad95``, which carries the corrected
+limits, an empty pending list and the grids of
+``runs/23-liberty-drop-grids.rst``, from a clean clone whose ``build`` is a
+link to an empty folder.
+
+1 Run 30, ten threads
+=====================
+
+``make NUM_CORES=10 TOP_THREADS=10 signoff`` built the group (run 30) in
+72 min to a routed database with no violation. Global routing gave the
+figures of run 29b exactly (no overflow, setup +5.1 ps at SS, hold +6.0 ps
+at FF). The first ECO round repaired setup at SS from -25.8 ps to +8.7 ps by
+five threshold-voltage swaps in ``g_head[0].u_bank.u_select``, whose 15 nets
+the repair left without wires. The router of the round then stopped::
+
+   [INFO FLW-9304] eco: 33321 nets keep their wires, 535 of them without their rule while routing
+       Completing 50% with 22 violations.
+   [ERROR DRT-1231] Pin u_occupancy/ge1\[245\]$_DFFE_PP_/SE does not have access point
+   Error: eco_round.tcl, 357 DRT-1231
+
+The pin belongs to a scan flip-flop (``SDFHx1``) at (23.7, 11.1) um, far
+from the touched nets and from the register files, on a scan-enable net
+that the round did not touch and that has no non-default rule. The main
+route had reached that pin. The router's pin access in the ECO session
+differs from the main route's (467 unique instances against 453), and the
+cause of the missing access point was not found. The route phase run again
+by hand on the same repair database at six threads stopped at the same pin
+after the same 22 violations, so the failure follows the routed database
+and not the thread count. Every later step of the
+invocation failed for want of the group, and the run was not repeated at
+ten threads.

@@ -23,12 +23,19 @@ configuration and telemetry block. Run 25 has the same placement.
 
 ## Status
 
-The design is **not signed off**. `signoff` judges both levels SIGNOFF
-OPEN, and every item still open is one that it cannot judge: the power and
-drop checks, which stop on the locked negative macro power (four `tool:`
-rows in `signoff/pending`), and the top's levels check, which needs the
-group's own run to say PASS on the same GDS. Every other check passes at
-both levels.
+The design is **not signed off**. The specification's limits now count
+every macro at its Liberty power, so `signoff` runs the power and drop
+checks at both levels and `signoff/pending` lists nothing. At that power the
+register files of the earlier grid put the group over its 0.4% share (0.433%
+on VSS and 0.439% on VDD), and the top came within 2% of its 2.0% share
+(1.98% on VSS). Both grids were changed (`runs/23-liberty-drop-grids.rst`):
+denser M5 straps over the register files, and the top's M7 pair moved onto
+the groups' middle, where the analysis feeds their current. On placed
+databases this gives 0.296% for the group and 1.652% for the top (VDD_SW),
+as estimates. No routed database of the changed grids has been signed off.
+`make signoff` from an empty folder on them (run 30, ten threads) routed the
+group with no violation but stopped in its first ECO round on a router pin
+access error (`runs/24-make-signoff-liberty.rst`).
 
 Release 1.0 is made from the routed databases of runs 23 and 25, with those
 items open. Its release runs (`signoff run --release`, commit `837893a` for
@@ -86,7 +93,7 @@ its typical-only timing view and are estimates.
 | Utilization | 50% | 50.2% over the L, group block 68.4%, band 34.3%, east column 28.1% (target check, routed run 25) | 25 | 837893a |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal net above M6 in the group or above M7 in the top; M8 and M9 carry only the top's supplies (target check, routed runs 23 and 25) | 23, 25 | 837893a |
 | SLVT share | at most 35% of cells | 9.2% over both levels, 29.9% of the top's cells, 0.4% of the group's (target check, routed run 25) | 25 | 837893a |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off cannot run (negative macro power, `tool:` rows); own check with the specification's macro power at full load: group 0.227% VDD, 0.244% VSS (run 23); top 0.877% VDD, 0.997% VDD_SW, 1.009% VSS (run 25) | 23, 25 | 056741b, 837893a |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | at the macros' Liberty power, placed estimates of the current grids: group 0.286% VSS, 0.296% VDD (run 29b); top 1.433% VDD, 1.652% VDD_SW, 1.609% VSS (run 29e); own check at the specification's macro power on the earlier grids: group 0.244% VSS (run 23), top 1.009% VSS (run 25) | 29b, 29e | 5f8ad95 |
 | DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
 | Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
@@ -128,7 +135,9 @@ given in the following table.
 | `make flat-timing` | both levels timed flat, every corner and mode |
 | `make check-targets` | utilization over the L and per region, SLVT share, routing layers |
 | `make sim-scan`, `sim-clamp`, `sim-powerup`, `sim-bist` | the final netlist's scan shift, four-state clamp, power-up and BIST simulations |
-| `make ir-drop` | the drop of both levels with every macro at the specification's power, which stands in for the sign-off's drop check |
+| `make ir-drop` | the drop of both levels with every macro at the specification's power and 1.25 times full load |
+| `make ir-drop-place-group`, `ir-drop-place-top` | the drop of the placed levels with every macro at its Liberty power, to judge a grid before routing |
+| `make powerup-random` | the testbench's power-on from 30 random starts with `test_mode` low |
 | `make power-sources`, `check-power-sources` | the sign-off's feed points written from the floorplan's bump map into `signoff/guadalope_sch.sources.toml`, and compared with it |
 | `make handoff`, `handoff-verdict`, `check-handoff-views` | the hand-off package of both levels from the signed-off databases, the top's sign-off on the package's views, and the top's LEF and Liberty held to its layout |
 | `make signoff` | all of the above and both sign-off runs |
@@ -155,22 +164,28 @@ to a cache folder.
 
 ## Open items
 
-- `signoff` rejects the locked negative macro power, so power and drop do not
-  run at either level (`tool:` rows; tried again with signoff 1.6d on runs
-  23 to 25, which still reject it). The own drop check, with every macro at
-  the specification's power, passes on the group of run 23 (0.244% on VSS
-  and 0.227% on VDD at full load, against 0.4%) and on the top of run 25
-  (1.009% on VSS, 0.997% on VDD_SW and 0.877% on VDD, against 2.0%). The
-  top's levels check stays open while the group's own run is OPEN.
+- Power and drop have not been judged by `signoff` on a routed database.
+  Runs 23 to 28 were judged with the earlier limits, which it could not
+  read, and the grids have changed since. The own drop check at the
+  specification's macro power passed on the group of run 23 (0.244% on VSS,
+  0.227% on VDD) and the top of run 25 (1.009% on VSS, 0.997% on VDD_SW,
+  0.877% on VDD), against 0.4% and 2.0% at full load.
+- The group's ECO round of run 30 stopped on `DRT-1231` at a scan
+  flip-flop's SE pin that the round did not touch, and again when its route
+  phase was repeated at six threads. The cause is not known.
 - Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
   the cycle after a group reset's first edge and keep the availability bits
   ordered, and survivor 20 adds head reads whose data the next read
   overwrites, so no port of the top shows them.
-- The bench holds `test_mode` high for the first cycles of the power-on
-  reset. With `+board_reset` (test_mode low, as on the board) the power-on
-  run passes from zero and all-ones starts, but 5 of 30 random starts stop on
-  a group assertion at the first edge, because the simulated reset
-  synchronizer starts at its power-on value.
+- Power-on from random starts with `test_mode` low, as on the board: the
+  runs whose reset pins fall in the deposit's own time step stop in 5 of 30
+  starts, and 2 of 30 with the pins falling at 0.25 ns
+  (`make powerup-random-edge`, `powerup-random-late`). The simulated
+  synchronizers clear on the edge of their clear, and `u_group_hi`'s clear
+  starts low where `CTRL.hi_reset` starts at 1. With every clear held high
+  from time zero and released before the first clock edge, as silicon's
+  level-acting clear behaves, all 30 pass (`make powerup-random`,
+  `runs/22-powerup-random.rst`).
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
 - `make signoff` from an empty build folder (commit `3093f9b`, eight
