@@ -33,3 +33,36 @@ after the same 22 violations, so the failure follows the routed database
 and not the thread count. Every later step of the
 invocation failed for want of the group, and the run was not repeated at
 ten threads.
+
+2 Run 31, eight threads
+=======================
+
+The same command at eight threads (``make NUM_CORES=8 TOP_THREADS=8
+signoff``, the count of runs 26 to 28) was run from another empty folder on
+the same commit. The group (run 31) routed with no violation after the same
+global route, and its first ECO round made the same five swaps from the same
+-25.8 ps and stopped at the same pin::
+
+   ci: group-build FAIL in 5131 s
+   [ERROR DRT-1231] Pin u_occupancy/ge1\[245\]$_DFFE_PP_/SE does not have access point
+
+The failure therefore does not depend on the router's thread count. Two
+probes of run 30's repair database, both run by hand, leave it unexplained:
+
+* The route phase with every kept net holding its non-default rule stopped
+  at the same pin, with 558 violations at 40% instead of 22.
+* The supply shapes within 2.5 um of the flip-flop are the same in number
+  and kind as in the grid before (run 29a), since the denser straps are
+  confined to the register files and their halos.
+
+The runs of the earlier grid passed this round (runs 23 and 26). The
+sign-off runs that followed judged no layout (6 and 5 checks passed on the
+RTL and the benches, the record check failed for want of the layout's
+figures), and every later step failed for want of the group.
+
+3 Not done
+==========
+
+No routed database of the current grids has passed its ECO rounds, so
+neither level has a sign-off on the corrected limits, the top has not been
+built on them, and release 1.1 has not been made. Release 1.0 stands.

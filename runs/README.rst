@@ -81,6 +81,7 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 29d  guadalope_sch    placement       +0.1      0.0        \-     \-        \-      \-
 29e  guadalope_sch    placement       +0.8      0.0        \-     \-        \-      \-
 30   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
+31   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -160,7 +161,8 @@ middle, on 29b's group. Their area is the placed cell and macro area of the
 group. Run 30 is the group of ``make signoff`` on commit ``5f8ad95`` at ten
 threads. It routed with no violation, and its row gives the global-route
 timing, but its first ECO round stopped in the router on a pin access
-failure (``runs/24-make-signoff-liberty.rst``).
+failure (``runs/24-make-signoff-liberty.rst``). Run 31 is the same at eight
+threads, with the same figures and the same stop.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -33,9 +33,11 @@ denser M5 straps over the register files, and the top's M7 pair moved onto
 the groups' middle, where the analysis feeds their current. On placed
 databases this gives 0.296% for the group and 1.652% for the top (VDD_SW),
 as estimates. No routed database of the changed grids has been signed off.
-`make signoff` from an empty folder on them (run 30, ten threads) routed the
-group with no violation but stopped in its first ECO round on a router pin
-access error (`runs/24-make-signoff-liberty.rst`).
+`make signoff` from an empty folder on them, at ten threads (run 30) and at
+eight (run 31), routed the group with no violation but stopped both times in
+its first ECO round on the same router pin access error
+(`runs/24-make-signoff-liberty.rst`), so the top was not built and release
+1.1 has not been made.
 
 Release 1.0 is made from the routed databases of runs 23 and 25, with those
 items open. Its release runs (`signoff run --release`, commit `837893a` for
@@ -170,9 +172,11 @@ to a cache folder.
   specification's macro power passed on the group of run 23 (0.244% on VSS,
   0.227% on VDD) and the top of run 25 (1.009% on VSS, 0.997% on VDD_SW,
   0.877% on VDD), against 0.4% and 2.0% at full load.
-- The group's ECO round of run 30 stopped on `DRT-1231` at a scan
-  flip-flop's SE pin that the round did not touch, and again when its route
-  phase was repeated at six threads. The cause is not known.
+- The group's first ECO round of runs 30 and 31 stopped on `DRT-1231` at
+  the SE pin of a scan flip-flop (`u_occupancy/ge1[245]`) that the round did
+  not touch, far from the register files. It stops at any thread count and
+  with the non-default rules kept. The cause is not known, and it did not
+  occur on the grid before the change (runs 23 and 26).
 - Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
   the cycle after a group reset's first edge and keep the availability bits
   ordered, and survivor 20 adds head reads whose data the next read
