@@ -55,7 +55,13 @@ probes of run 30's repair database, both run by hand, leave it unexplained:
   and kind as in the grid before (run 29a), since the denser straps are
   confined to the register files and their halos.
 
-The runs of the earlier grid passed this round (runs 23 and 26). The
+* A plain ``detailed_route`` of run 31's routed database, with no repair
+  and the rules kept, in a session of its own at six threads, stopped at
+  the same pin (692 violations at 30%).
+
+The last probe shows that any new router session on this routed database
+stops there, whatever the round changes. The runs of the earlier grid
+passed this round (runs 23 and 26). The
 sign-off runs that followed judged no layout (6 and 5 checks passed on the
 RTL and the benches, the record check failed for want of the layout's
 figures), and every later step failed for want of the group.

@@ -175,8 +175,10 @@ to a cache folder.
 - The group's first ECO round of runs 30 and 31 stopped on `DRT-1231` at
   the SE pin of a scan flip-flop (`u_occupancy/ge1[245]`) that the round did
   not touch, far from the register files. It stops at any thread count and
-  with the non-default rules kept. The cause is not known, and it did not
-  occur on the grid before the change (runs 23 and 26).
+  with the non-default rules kept, and a plain router session on the
+  routed database without any repair stops there too. The cause is not
+  known, and it did not occur on the grid before the change (runs 23
+  and 26).
 - Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
   the cycle after a group reset's first edge and keep the availability bits
   ordered, and survivor 20 adds head reads whose data the next read
