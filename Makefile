@@ -208,6 +208,8 @@ do-route-group:
 # then hold at FF in functional and shift mode, each on parasitics extracted
 # from the routed database in a session that holds its corner alone. The
 # final stage takes the last round's database.
+# The router's session is repeated while each attempt stops on a new pin
+# without an access point (DRT-1231); the next attempt clears that pin's net.
 eco_env = $(9) ECO_LIBS='$(1)' ECO_SDC=$(4) ECO_REPAIR=$(5) ECO_MARGIN=$(6) ECO_SETRC=$(SETRC_TCL) \
   ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(7).drc.rpt
 eco_run = timeout 5400 openroad -no_init -no_splash -exit -threads $(1) flow/lib/eco_round.tcl > $(2).log 2>&1
@@ -219,8 +221,14 @@ eco_round = $(eco_env) ECO_PHASE=extract ECO_IN=$(2) ECO_OUT=$(3) ECO_SPEF=$(7).
       $(call eco_run,$(8),$(7)_repair_$$attempt) && break; \
     [ $$attempt -lt 6 ] && [ $$(cat $(3:.odb=_repair.odb).unwired 2> /dev/null | wc -l) -eq $$attempt ] || exit 1; \
   done && \
-  $(eco_env) ECO_PHASE=route ECO_IN=$(3:.odb=_repair.odb) ECO_OUT=$(3) ECO_SPEF=none \
-    $(call eco_run,$(8),$(7)_route) && \
+  rm -f $(3:.odb=_repair.odb).access && \
+  for attempt in 1 2 3 4 5 6; do \
+    $(eco_env) ECO_PHASE=route ECO_IN=$(3:.odb=_repair.odb) ECO_OUT=$(3) ECO_SPEF=none \
+      $(call eco_run,$(8),$(7)_route_$$attempt) && break; \
+    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(7)_route_$$attempt.log \
+      >> $(3:.odb=_repair.odb).access; \
+    [ $$attempt -lt 6 ] && [ $$(sort -u $(3:.odb=_repair.odb).access | wc -l) -eq $$attempt ] || exit 1; \
+  done && \
   $(eco_env) ECO_PHASE=report ECO_IN=$(3) ECO_OUT=$(3) ECO_SPEF=$(7).after.spef \
     $(call eco_run,$(8),$(7)_report)
 
@@ -245,13 +253,14 @@ route-gate-bad-input:
 	! tclsh flow/lib/route_gate.tcl $(foreach log,1 2 3,tests/cases/sch_input_group.route_gate_bad.log) -25 -5
 
 # The round's route session must stop on a touched net that it leaves without
-# wires (FLW-9307) and on a violation that it cannot clear (FLW-9306). Each
+# wires (FLW-9307), on a violation that it cannot clear (FLW-9306) and on a
+# listed pin without an access point that names no instance (FLW-9312). Each
 # case edits a copy of a routed database (ECO_CASE_DB, the top's by default)
 # around one of its nets.
 ECO_CASE_DB  ?= $(TOP_RESULTS)/5_2_route_drt.odb
 ECO_CASE_NET ?= u_matcher/net8219
 ECO_CASE_DIR  = $(BUILD)/eco-bad-input
-ECO_CASES    ?= unguided:9307 short:9306
+ECO_CASES    ?= unguided:9307 short:9306 access:9312
 
 .PHONY: eco-bad-input
 eco-bad-input:

@@ -306,6 +306,38 @@ set channel [open $::env(ECO_IN).touched]
 set touched [split [string trim [read $channel]] \n]
 close $channel
 
+# A new router session on a routed database can stop with DRT-1231 (a pin
+# without an access point) on a net that the round did not touch (group,
+# runs 30 and 31: the scan enable pin of an untouched flop, also with no
+# repair at all). The Makefile then lists the pin that the error names and
+# repeats this session, which first clears the wires of each listed pin's
+# net, so that the router connects that net again from its global route.
+set access_file $::env(ECO_IN).access
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_pins [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  foreach pin $access_pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+      utl::error FLW 9312 "eco: pin $pin from $access_file names no instance"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 9313 "eco: pin $pin from $access_file has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getName] ni $touched} {
+      lappend touched [$net getName]
+    }
+    utl::info FLW 9314 "eco: net [$net getName] of pin $pin is routed again without its wires"
+  }
+}
+
 if {[llength $touched] == 0} {
   utl::info FLW 9303 "eco: repair changed nothing, the database is written unchanged"
   write_db $::env(ECO_OUT)
