@@ -82,6 +82,7 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 29e  guadalope_sch    placement       +0.8      0.0        \-     \-        \-      \-
 30   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
 31   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
+32   sch_input_group  ECO rounds      +8.96     0.0        +0.55  0         0       \-
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -163,6 +164,10 @@ threads. It routed with no violation, and its row gives the global-route
 timing, but its first ECO round stopped in the router on a pin access
 failure (``runs/24-make-signoff-liberty.rst``). Run 31 is the same at eight
 threads, with the same figures and the same stop.
+Run 32 (``runs/25-eco-access-point.rst``) applies the group's three ECO
+rounds by hand to run 31's database with the route session's new repeat on
+a pin without an access point. Its figures are the rounds' own extraction
+(hold is the shift mode's) and not ``signoff``'s.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
