@@ -236,15 +236,23 @@ GROUP_ECO_ARGS = ECO_LAYERS='M2-M6 M4-M6' ECO_ADJUST='M2-M6 0.25' ECO_DONT_USE='
 
 .PHONY: eco-group do-eco-group
 eco-group: route-group
-	$(call stage,$(GROUP_STAMPS)/eco,$(GROUP_ECO_IN),$(GROUP_ECO_SETUP_MARGIN) $(GROUP_ECO_HOLD_MARGIN),$(GROUP_RESULTS)/5_2_route.odb,do-eco-group)
+	$(call stage,$(GROUP_STAMPS)/eco,$(GROUP_ECO_IN),$(GROUP_ECO_SETUP_MARGIN) $(GROUP_ECO_HOLD_MARGIN) $(GROUP_ECO_SHIFT_MARGIN),$(GROUP_RESULTS)/5_2_route.odb,do-eco-group)
 
 GROUP_ECO_SETUP_MARGIN ?= 5
 GROUP_ECO_HOLD_MARGIN  ?= 2
+# The shift round's worst endpoints are input ports (top_match_output to
+# match_output). Run 33 repaired them to +2.09 ps on global routes, read
+# +0.55 ps after routing in the round's own timing, and sign-off read
+# -0.91 ps: its launch at the port counts from the clock arrival at a
+# register (148.6 ps), where the round's SDC session counts 150.0 ps.
+# The shift round therefore aims 3 ps higher. None of these input paths is
+# among the worst setup paths at SS of that sign-off (all internal).
+GROUP_ECO_SHIFT_MARGIN ?= 5
 
 do-eco-group: kit-libs
 	$(call eco_round,$(GROUP_SS_LIBS),$(GROUP_RESULTS)/5_2_route_drt.odb,$(GROUP_RESULTS)/5_2_eco_setup.odb,$(GROUP_SDC),setup,$(GROUP_ECO_SETUP_MARGIN),$(GROUP_REPORTS)/eco_setup,$(NUM_CORES),$(GROUP_ECO_ARGS))
 	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_eco_setup.odb,$(GROUP_RESULTS)/5_2_eco_hold.odb,$(GROUP_SDC),hold,$(GROUP_ECO_HOLD_MARGIN),$(GROUP_REPORTS)/eco_hold,$(NUM_CORES),$(GROUP_ECO_ARGS))
-	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_eco_hold.odb,$(GROUP_RESULTS)/5_2_eco_shift.odb,$(GROUP_SHIFT),hold,$(GROUP_ECO_HOLD_MARGIN),$(GROUP_REPORTS)/eco_shift,$(NUM_CORES),$(GROUP_ECO_ARGS))
+	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_eco_hold.odb,$(GROUP_RESULTS)/5_2_eco_shift.odb,$(GROUP_SHIFT),hold,$(GROUP_ECO_SHIFT_MARGIN),$(GROUP_REPORTS)/eco_shift,$(NUM_CORES),$(GROUP_ECO_ARGS))
 	cp $(GROUP_RESULTS)/5_2_eco_shift.odb $(GROUP_RESULTS)/5_2_route.odb
 
 # The gate must refuse a route with overflow and failing slack.
