@@ -21,6 +21,7 @@ sch_input_group,exceptions,6
 sch_input_group,hold_slack_ns,0.000698
 sch_input_group,max_delays_ns,0.588
 sch_input_group,period_ns,1.176
+sch_input_group,power_mw,33.2327
 sch_input_group,setup_slack_ns,0.007618
 sch_input_group,synth_cells,31226
 sch_input_group,timed_endpoints,23279
