@@ -190,27 +190,26 @@ Sign-off counts each macro at its Liberty power, about 4.7 mW for each
 register file and 2.3 mW for the rate table against the specification's
 2 mW and 1.5 mW. Since the drop at every node rises with each load, a drop
 within its share at the Liberty power is within it at the specification's.
-The sign-off's drop check has not yet judged a routed database of the
-current grids. The figures in the following table come from the project's
-own drop check (``make ir-drop``) on the routed databases of the earlier
-grids, at 1.25 times full load with every macro at the specification's
-power, given at full load. The top's analysis takes each group as one load
-on its pins.
+The sign-off's drop check on the routed databases of the current grids
+(runs 34 and 35) gives the following, at full load with every macro at its
+Liberty power. The top's analysis takes each group as one load on its pins,
+at the group's own sign-off power of 33.23 mW.
 
-==================  ========  ========  ========  =====
+==================  ========  ========  ========  ======
 Level               VDD       VDD_SW    VSS       Run
-==================  ========  ========  ========  =====
-top grid            0.877%    0.997%    1.009%    25
-group grid          0.227%    \-        0.244%    23
-==================  ========  ========  ========  =====
+==================  ========  ========  ========  ======
+top grid            1.417%    1.653%    1.604%    34
+group grid          0.296%    \-        0.286%    34, 35
+==================  ========  ========  ========  ======
 
-Added, the two levels come to at most 1.253% at full load, on VSS, against
-2.4%.
+Added, the two levels come to at most 1.949% at full load, on VDD_SW,
+against 2.4%. The worst points are each group's middle at the top
+(x = 74.16 um) and the register file ``g_head[0]`` in the group.
 
-The grids were then strengthened for the Liberty power, the group's around
-its register files and the top's M7 over the groups' middle. On placed
-databases at that power, the group reads 0.296% and the top 1.652%
-(VDD_SW), as estimates (runs 29b and 29e).
+The project's own drop check (``make ir-drop``) on the routed databases of
+the earlier grids, at 1.25 times full load with every macro at the
+specification's power and given at full load, read 0.877%, 0.997% and
+1.009% at the top (run 25) and 0.227% and 0.244% in the group (run 23).
 
 3. Switched domain
 ==================

@@ -36,20 +36,16 @@ the same environment as the Makefile's rounds, to the repair database of run
 31's first round (five VT swaps, setup at SS from -25.8 ps to +8.7 ps as the
 repair estimated). The pin was listed by hand from run 31's log, so the
 setup round's route session is the loop's second attempt; the first attempt
-is run 31's own:
+is run 31's own.
 
-=============  ==========================================  ===============================
-Round          Route session                                Figures after the round
-=============  ==========================================  ===============================
-setup at SS    net4747 cleared first; 83 violations after   setup +8.96 ps at SS,
-               the first pass, 0 after the second; no      hold +18.06 ps (own extraction)
-               kept net changed; 7 min 22 s
-hold at FF     repair changed nothing (hold +3.05 ps),      hold +3.05 ps at FF, func
-               database written unchanged
-shift hold     47 cells new or changed, 94 nets touched;    hold +0.55 ps at FF, shift
-at FF          routed on the first attempt with no
-               violation; two kept nets changed
-=============  ==========================================  ===============================
+* Setup at SS: net4747 cleared first; 83 violations after the first pass,
+  0 after the second; no kept net changed; 7 min 22 s. After the round:
+  setup +8.96 ps at SS, hold +18.06 ps.
+* Hold at FF, func: repair changed nothing (hold +3.05 ps), and the
+  database was written unchanged.
+* Hold at FF, shift: 47 cells new or changed, 94 nets touched; routed on
+  the first attempt with no violation; two kept nets changed. After the
+  round: hold +0.55 ps at FF.
 
 The figures are the round's own extraction and timing (``report_worst_slack``
 in the report session), not ``signoff``'s. Only the first round's router
@@ -57,4 +53,4 @@ session met the error; the later sessions, on databases that a round's
 router had written, routed on their first attempt.
 
 Not run in run 32: the final stage, ``signoff`` and the top. These come from
-one ``make signoff`` from an empty folder on commit ``51e0358`` (run 33).
+``make signoff`` runs 33 to 35 (``runs/26-signoff-liberty-grids.rst``).

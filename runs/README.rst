@@ -83,6 +83,10 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 30   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
 31   sch_input_group  detailed route  +5.1      0.0        +6.0   0         0       6,193
 32   sch_input_group  ECO rounds      +8.96     0.0        +0.55  0         0       \-
+33   sch_input_group  sign-off        +8.81     0.0        -0.91  0         0       4,741
+34   sch_input_group  sign-off        +8.89     0.0        +3.47  0         0       4,742
+34   guadalope_sch    sign-off        +3.37     0.0        +12.0  0         0       3,659 (top)
+35   sch_input_group  sign-off        +8.89     0.0        +3.47  0         0       4,742
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -168,6 +172,13 @@ Run 32 (``runs/25-eco-access-point.rst``) applies the group's three ECO
 rounds by hand to run 31's database with the route session's new repeat on
 a pin without an access point. Its figures are the rounds' own extraction
 (hold is the shift mode's) and not ``signoff``'s.
+Runs 33 to 35 (``runs/26-signoff-liberty-grids.rst``) are ``make
+signoff`` on the current grids, with ``signoff``'s figures as for runs 23 to
+25: run 33 from an empty folder (group failed shift hold by 0.91 ps), run
+34 the same folder again from the group's ECO stage at seven threads (group
+SIGNOFF PASS; top failed the clock slew at one pin), and run 35 from an
+empty folder at eight threads (group SIGNOFF PASS, stopped in the top's
+build).
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

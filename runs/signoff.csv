@@ -8,6 +8,7 @@ guadalope_sch,exceptions,17
 guadalope_sch,hold_slack_ns,0.011624
 guadalope_sch,max_delays_ns,11.764
 guadalope_sch,period_ns,1.176
+guadalope_sch,power_mw,74.6812
 guadalope_sch,setup_slack_ns,0.006333
 guadalope_sch,synth_cells,25629
 guadalope_sch,timed_endpoints,15899

@@ -23,21 +23,28 @@ configuration and telemetry block. Run 25 has the same placement.
 
 ## Status
 
-The design is **not signed off**. The specification's limits now count
-every macro at its Liberty power, so `signoff` runs the power and drop
-checks at both levels and `signoff/pending` lists nothing. At that power the
-register files of the earlier grid put the group over its 0.4% share (0.433%
-on VSS and 0.439% on VDD), and the top came within 2% of its 2.0% share
-(1.98% on VSS). Both grids were changed (`runs/23-liberty-drop-grids.rst`):
-denser M5 straps over the register files, and the top's M7 pair moved onto
-the groups' middle, where the analysis feeds their current. On placed
-databases this gives 0.296% for the group and 1.652% for the top (VDD_SW),
-as estimates. No routed database of the changed grids has been signed off.
-`make signoff` from an empty folder on them, at ten threads (run 30) and at
-eight (run 31), routed the group with no violation but stopped both times in
-its first ECO round on the same router pin access error
-(`runs/24-make-signoff-liberty.rst`), so the top was not built and release
-1.1 has not been made.
+The design is **not signed off**. The specification's limits count every
+macro at its Liberty power, and `signoff` runs the power and drop checks at
+both levels. On the current grids (`runs/26-signoff-liberty-grids.rst`):
+
+- The group has SIGNOFF PASS from `make signoff` in an empty folder at
+  eight threads (run 35, commit `70efb74`): setup +8.89 ps at SS, hold
+  +3.47 ps at FF, drop 0.296% on VDD and 0.286% on VSS against 0.4%, and
+  power 33.23 mW, of which the six register files take 28.26 mW. Run 34 (the
+  same commit at seven threads, from the group's ECO stage) gave the same
+  figures.
+- The top on that group (run 34) passes power and drop (VDD 1.417%,
+  VDD_SW 1.653%, VSS 1.604% against 2.0%), setup (+3.37 ps), hold
+  (+12.00 ps) and the levels check, and gives SIGNOFF FAIL on one clock pin
+  (slew 61.35 ps at TT against 60 ps, `u_mbist.done`, on a leaf that the
+  tree builder stretched 78 um east) and on its record check, whose power
+  figure has been recorded since.
+- The ECO rounds' router stopped on `DRT-1231` in runs 30 and 31; the route
+  session now repeats with the named pin's net cleared
+  (`runs/25-eco-access-point.rst`).
+
+No single `make signoff` has yet given MAKE SIGNOFF PASS on these grids, and
+release 1.1 has not been made.
 
 Release 1.0 is made from the routed databases of runs 23 and 25, with those
 items open. Its release runs (`signoff run --release`, commit `837893a` for
@@ -85,8 +92,8 @@ its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | group +7.62 ps (sign-off, run 23); top +6.33 ps (sign-off, run 25); flat +6.3 ps (run 25 on run 23) | 23, 25 | 056741b, 837893a |
-| Hold at FF | 8 ps uncertainty | group +0.70 ps, worst in shift mode (sign-off, run 23); top +11.62 ps (sign-off, run 25); flat +2.6 ps | 23, 25 | 056741b, 837893a |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | current grids: group +8.89 ps (sign-off, runs 34 and 35), top +3.37 ps (sign-off, run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25), flat +6.3 ps (run 25 on run 23) | 34, 35; 23, 25 | 70efb74; 056741b, 837893a |
+| Hold at FF | 8 ps uncertainty | current grids: group +3.47 ps (sign-off, runs 34 and 35), top +12.00 ps (sign-off, run 34); release 1.0: group +0.70 ps, worst in shift mode (run 23), top +11.62 ps (run 25), flat +2.6 ps | 34, 35; 23, 25 | 70efb74; 056741b, 837893a |
 | Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off, run 25) | 25 | 3093f9b |
 | Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; port skew at SS 23.3 ps in the group (run 23), 12.5 ps in the top (run 25), against 58.8 ps (sign-off) | 23, 25 | 3093f9b |
@@ -95,7 +102,7 @@ its typical-only timing view and are estimates.
 | Utilization | 50% | 50.2% over the L, group block 68.4%, band 34.3%, east column 28.1% (target check, routed run 25) | 25 | 837893a |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal net above M6 in the group or above M7 in the top; M8 and M9 carry only the top's supplies (target check, routed runs 23 and 25) | 23, 25 | 837893a |
 | SLVT share | at most 35% of cells | 9.2% over both levels, 29.9% of the top's cells, 0.4% of the group's (target check, routed run 25) | 25 | 837893a |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | at the macros' Liberty power, placed estimates of the current grids: group 0.286% VSS, 0.296% VDD (run 29b); top 1.433% VDD, 1.652% VDD_SW, 1.609% VSS (run 29e); own check at the specification's macro power on the earlier grids: group 0.244% VSS (run 23), top 1.009% VSS (run 25) | 29b, 29e | 5f8ad95 |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off at the macros' Liberty power on the current grids: group 0.286% VSS, 0.296% VDD (runs 34 and 35); top 1.417% VDD, 1.653% VDD_SW, 1.604% VSS (run 34); own check at the specification's macro power on the earlier grids: group 0.244% VSS (run 23), top 1.009% VSS (run 25) | 34, 35 | 70efb74 |
 | DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
 | Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
@@ -166,19 +173,15 @@ to a cache folder.
 
 ## Open items
 
-- Power and drop have not been judged by `signoff` on a routed database.
-  Runs 23 to 28 were judged with the earlier limits, which it could not
-  read, and the grids have changed since. The own drop check at the
-  specification's macro power passed on the group of run 23 (0.244% on VSS,
-  0.227% on VDD) and the top of run 25 (1.009% on VSS, 0.997% on VDD_SW,
-  0.877% on VDD), against 0.4% and 2.0% at full load.
-- The group's first ECO round of runs 30 and 31 stopped on `DRT-1231` at
-  the SE pin of a scan flip-flop (`u_occupancy/ge1[245]`) that the round did
-  not touch, far from the register files. It stops at any thread count and
-  with the non-default rules kept, and a plain router session on the
-  routed database without any repair stops there too. The cause is not
-  known, and it did not occur on the grid before the change (runs 23
-  and 26).
+- The top's clock slew at one pin (run 34): the register tree's leaf
+  `clknet_leaf_47_core_clk_regs` drives four `u_credit_meter` flip-flops at
+  x = 37 to 43 um and `u_mbist.done` at x = 136.6 um, and reads 61.35 ps at
+  TT against 60 ps. Not yet repaired; the top's sign-off fails on it.
+- The ECO rounds' router stops on `DRT-1231` at the SE pin of
+  `u_occupancy/ge1[245]` in the group's first round on the current grid, in
+  any new router session on the routed database. The cause inside the
+  router is not known; the route session's repeat with that pin's net
+  cleared routes it (runs 32 to 35).
 - Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
   the cycle after a group reset's first edge and keep the availability bits
   ordered, and survivor 20 adds head reads whose data the next read
@@ -194,12 +197,11 @@ to a cache folder.
   `runs/22-powerup-random.rst`).
 - The design is about 97,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- `make signoff` from an empty build folder (commit `3093f9b`, eight
-  threads) built the group in 1 h 53 min and the top in 49 min, but the
-  top's sign-off failed on two slew pins at SS (run 27, 0.326 ns against
-  0.32 ns). The top's ECO stage now repairs slew at SS as well. The same
-  command run again in that folder (commit `b78ff1f`, 1 h 36 min) redid the
-  top from its ECO stage (run 28) and passed every step except the two
-  sign-off verdicts, which are SIGNOFF OPEN on the `tool:` rows and the
-  levels check (`runs/21-make-signoff.rst`). A single invocation from an
-  empty folder with the current flow has not been run.
+- `make signoff` from an empty build folder on the current grids: run 33
+  (commit `51e0358`) failed the group's shift-mode hold by 0.91 ps, which
+  the shift round's higher margin fixed; run 35 (commit `70efb74`, eight
+  threads) built and signed off the group in 2 h 21 min and was stopped in
+  the top's build, since the top's power figure was not yet recorded in
+  `runs/signoff.csv` when it started (`runs/26-signoff-liberty-grids.rst`).
+  A single invocation that passes every step has not been run on these
+  grids.
