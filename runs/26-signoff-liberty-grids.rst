@@ -88,6 +88,19 @@ made that cluster: the flip-flop already sits there in the placed database
 and in the tree's own database. It did not occur in run 25, whose top grid
 was the earlier one. Not yet repaired.
 
+Run 34 then went on with the later steps of ``make signoff``. Flat timing
+of both levels passed in both modes at every corner (``FLAT TIMING PASS (6
+sessions)``): setup +3.4 ps at SS, hold +1.4 ps at FF, both in func and
+shift. The hand-off step built the package, and the top's sign-off on the
+package's views ended as the top's own run on every check but one::
+
+   FAIL  record: fail and pass, items changed: listed power_mw
+   RUN CHECK FAIL (1 differences)
+
+That difference comes from the record file, not the views: the top's power
+figure was recorded into the run's own checkout while the hand-off step
+ran, so the package's sign-off found it and the top's own had not.
+
 The top's power figure was recorded from this layout with ``signoff run ...
 --only power --record`` (74.681 mW), committed with this record.
 

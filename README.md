@@ -38,7 +38,9 @@ both levels. On the current grids (`runs/26-signoff-liberty-grids.rst`):
   (+12.00 ps) and the levels check, and gives SIGNOFF FAIL on one clock pin
   (slew 61.35 ps at TT against 60 ps, `u_mbist.done`, on a leaf that the
   tree builder stretched 78 um east) and on its record check, whose power
-  figure has been recorded since.
+  figure has been recorded since. Flat timing on both levels of run 34
+  passes in both modes at every corner (setup +3.4 ps at SS, hold +1.4 ps
+  at FF).
 - The ECO rounds' router stopped on `DRT-1231` in runs 30 and 31; the route
   session now repeats with the named pin's net cleared
   (`runs/25-eco-access-point.rst`).
