@@ -101,6 +101,13 @@ That difference comes from the record file, not the views: the top's power
 figure was recorded into the run's own checkout while the hand-off step
 ran, so the package's sign-off found it and the top's own had not.
 
+The own checks then passed on run 34's databases: the drop check at the
+specification's macro power (``ir-drop``), the target check, and the scan
+shift, clamp, power-up and BIST simulations of the final netlists. The
+hand-off views check comes after the hand-off verdict and was not reached.
+The run ended ``MAKE SIGNOFF FAIL`` on the top's sign-off and the hand-off
+step.
+
 The top's power figure was recorded from this layout with ``signoff run ...
 --only power --record`` (74.681 mW), committed with this record.
 
