@@ -221,9 +221,9 @@ module sch_class_select
       end
     end
 
-    // Set at the choice, cleared when its own acknowledgment is written. An
-    // acknowledgment taken after the next command still carries the older
-    // queue, and must not clear the newer entry.
+    // Set at the choice, cleared when its own command's acknowledgment is
+    // written. The head bank passes no acknowledgment that was taken before
+    // the command left, since that one belongs to an older command.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid[k]  <= 1'b0;

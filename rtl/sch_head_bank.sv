@@ -30,6 +30,7 @@ module sch_head_bank
   input  logic [3:0][2:0]                       held_class,
   input  logic [3:0][SLOT_BITS-1:0]             held_slot,
   input  logic [3:0]                            held_head,
+  input  logic [3:0]                            held_older,
   output logic [3:0]                            ack_edge,
 
   // Queue and credit state
@@ -184,7 +185,9 @@ module sch_head_bank
   logic [3:0][PORTS-1:0][CLASSES-1:0]      aged;
   logic [3:0]                              ack_clear;
 
-  assign ack_clear = ack_edge & held_valid;
+  // Only the acknowledgment of the entry's own command clears it: one taken
+  // before the channel's next command left is older.
+  assign ack_clear = ack_edge & held_valid & ~held_older;
 
   sch_class_select u_select (
     .clk           (clk),

@@ -30,6 +30,7 @@ module sch_ingress_port (
   output logic [2:0]  held_class,
   output logic [15:0] held_slot,
   output logic        held_head,
+  output logic        held_older,
 
   // Dequeue command
   input  logic        choice_valid,
@@ -110,6 +111,21 @@ module sch_ingress_port (
         held_slot   <= ack_slot;
         held_head   <= ack_head;
       end
+    end
+  end
+
+  // An acknowledgment still held when the channel's next command leaves
+  // belongs to an older command, so it must not clear the class choice's
+  // outstanding entry, which the choice of that next command has already set.
+  // The command leaves in cycle k+3 and position k writes at E(k+6), so no
+  // write falls between a choice and its command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_older <= 1'b0;
+    end else if (ack_take || !held_valid || ack_edge) begin
+      held_older <= 1'b0;
+    end else if (deq_valid) begin
+      held_older <= 1'b1;
     end
   end
 

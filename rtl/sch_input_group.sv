@@ -158,6 +158,7 @@ module sch_input_group
   logic [7:0][2:0]              held_class;
   logic [7:0][SLOT_BITS-1:0]    held_slot;
   logic [7:0]                   held_head;
+  logic [7:0]                   held_older;
   logic [7:0]                   ack_edge;
   logic [7:0]                   choice_valid;
   logic [7:0][2:0]              choice_class;
@@ -188,6 +189,7 @@ module sch_input_group
       .held_class    (held_class[li]),
       .held_slot     (held_slot[li]),
       .held_head     (held_head[li]),
+      .held_older    (held_older[li]),
       .choice_valid  (choice_valid[li]),
       .choice_output (match_output[li]),
       .choice_class  (choice_class[li]),
@@ -291,6 +293,7 @@ module sch_input_group
       .held_class    (held_class[4*h +: 4]),
       .held_slot     (held_slot[4*h +: 4]),
       .held_head     (held_head[4*h +: 4]),
+      .held_older    (held_older[4*h +: 4]),
       .ack_edge      (ack_edge[4*h +: 4]),
       .ge1           (ge1[4*h +: 4]),
       .credit_ok     (credit_ok),
