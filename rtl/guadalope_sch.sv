@@ -433,12 +433,15 @@ module guadalope_sch
   logic [31:0] access_rdata;
   logic        access_error;
 
+  // The port takes the core release from the synchroniser in test mode too,
+  // which is never earlier than the pin's release that the core then uses.
   sch_reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst),
     .reg_clear_n    (reg_rst_n),
     .core_clk       (core_clk),
     .core_clear_n   (core_rst_n),
+    .core_released  (core_reset_sync),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -121,12 +121,13 @@ module sch_csr
     end
   end
 
+  // The read result keeps its value through a core reset, because the
+  // register port may be taking it in the reg_clk edge at which the reset
+  // arrives. It changes only when the next access starts.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state        <= IDLE;
       access_done  <= 1'b0;
-      access_rdata <= '0;
-      access_error <= 1'b0;
       rate_start   <= 1'b0;
       bist_start   <= 1'b0;
       hi_enable    <= 1'b0;

@@ -8,6 +8,7 @@ module sch_reg_port (
   input  logic        reg_clear_n,
   input  logic        core_clk,
   input  logic        core_clear_n,
+  input  logic        core_released,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -24,9 +25,12 @@ module sch_reg_port (
   input  logic        access_error
 );
 
-  logic        request_held;
-  logic        ack_held;
+  logic        request_open;
+  logic        request_taken;
+  logic        acknowledged;
   logic        done_seen;
+  logic        core_ready;
+  logic        core_done;
   logic        held_write;
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
@@ -39,11 +43,10 @@ module sch_reg_port (
   // The request level crosses to core_clk and the done level comes back. The
   // command and the read data are held on their own side while those levels
   // are high, so they are sampled only after the level has been synchronised.
-  // Both synchronisers are cleared straight from the reset pins.
   sch_sync #(.WIDTH(1)) u_request_sync (
     .clk   (core_clk),
     .rst_n (core_clear_n),
-    .d     (request_held),
+    .d     (request_open),
     .q     (request_seen)
   );
 
@@ -53,6 +56,20 @@ module sch_reg_port (
     .d     (access_done),
     .q     (done_seen)
   );
+
+  // core_ready falls with the core reset pin and rises two reg_clk edges after
+  // the released core reset. A done that the core raised before its reset can
+  // still be in u_done_sync, so done_seen counts only while core_ready is high.
+  // By then both stages of u_done_sync hold samples taken after the core reset
+  // cleared access_done, however short the reset was.
+  sch_sync #(.WIDTH(1)) u_core_ready_sync (
+    .clk   (reg_clk),
+    .rst_n (core_clear_n),
+    .d     (core_released),
+    .q     (core_ready)
+  );
+
+  assign core_done = done_seen & core_ready;
 
   // ----------------------------------------------------------------------------
   // Core-side command
@@ -75,49 +92,51 @@ module sch_reg_port (
   // Four-phase handshake
   // ----------------------------------------------------------------------------
 
-  // A new request starts only once the core has dropped its last done, and
-  // reg_ack falls only after that done has fallen, so a stale done never
-  // acknowledges the next request.
+  // States as {request_taken, request_open}: idle 00, open 11, acknowledged
+  // 10. request_open falls in the edge that acknowledges, so a core reset after
+  // reg_ack never sees the request again, while an open request is made once
+  // after the reset. core_ready falls asynchronously, so each step that reads
+  // it changes one state bit only, and the read data is taken on done_seen
+  // alone.
+  //
+  // A core reset also ends an acknowledged access, because reg_ack falls with
+  // it and the host may raise its next request before any reg_clk edge has
+  // seen reg_req low. A request still high after that is a new access.
+  assign acknowledged = request_taken & ~request_open;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      request_held <= 1'b0;
-      ack_held     <= 1'b0;
-      held_write   <= 1'b0;
-      held_addr    <= '0;
-      held_wdata   <= '0;
-      reg_rdata    <= '0;
-      reg_error    <= 1'b0;
+      request_taken <= 1'b0;
+      request_open  <= 1'b0;
+      held_write    <= 1'b0;
+      held_addr     <= '0;
+      held_wdata    <= '0;
+      reg_rdata     <= '0;
+      reg_error     <= 1'b0;
     end else begin
-      case ({request_held, ack_held})
-        2'b00: begin
-          if (reg_req && !done_seen) begin
-            request_held <= 1'b1;
-            held_write   <= reg_write;
-            held_addr    <= reg_addr;
-            held_wdata   <= reg_wdata;
-          end
+      if (!request_taken) begin
+        if (reg_req && !done_seen) begin
+          request_taken <= 1'b1;
+          request_open  <= 1'b1;
+          held_write    <= reg_write;
+          held_addr     <= reg_addr;
+          held_wdata    <= reg_wdata;
         end
-        2'b10: begin
-          if (done_seen) begin
-            ack_held  <= 1'b1;
-            reg_rdata <= access_rdata;
-            reg_error <= access_error;
-          end
+      end else if (request_open) begin
+        if (done_seen) begin
+          reg_rdata <= access_rdata;
+          reg_error <= access_error;
         end
-        2'b11: begin
-          if (!reg_req) begin
-            request_held <= 1'b0;
-          end
+        if (core_done) begin
+          request_open <= 1'b0;
         end
-        default: begin
-          if (!done_seen) begin
-            ack_held <= 1'b0;
-          end
-        end
-      endcase
+      end else if (!core_ready || (!reg_req && !done_seen)) begin
+        request_taken <= 1'b0;
+      end
     end
   end
 
-  assign reg_ack = ack_held & reg_rst_n;
+  // No acknowledgment while the core is in reset
+  assign reg_ack = acknowledged & core_ready & reg_rst_n;
 
 endmodule
