@@ -10,7 +10,9 @@ design work, and again later with worked cases. Every finding below was shown
 by a concrete case and has been fixed in the *Guadalope-SCH Specification*.
 Rows 1 to 10 come from the first review, rows 11 to 15 from the second and
 rows 16 to 24 from the review of the floorplan for the 39,000 um2 outline
-(specification, section 14.8), which was made before its layout.
+(specification, section 14.8), which was made before its layout. Row 25 was
+found in the matcher's RTL at full load, and its fix changes the matching
+rule.
 The covering runs are the testbench runs and own checks of the specification,
 section 16, and the status column gives the state of each. A testbench run
 that passes compares every slot with the reference model, and the numbered
@@ -45,8 +47,8 @@ runs are those of the run table.
        repeat pair still in flight was also taken as a single cell, which
        moved a pointer that had to stay.
      - high
-     - Iterations 2 to 8 start each output's grant search at a different
-       input (row 12). MT counts the dequeues in flight (row 14).
+     - Iterations 2 to 8 sweep the diagonals of the request matrix and leave
+       a maximal match (row 25). MT counts the dequeues in flight (row 14).
      - workload, pointer
      - passes
    * - 3
@@ -151,9 +153,8 @@ runs are those of the run table.
        moves on to serve input 1, wraps back to input 0 and is refused again,
        so Q(0,1) is never served.
      - high
-     - A refused grant leaves its pointer in place. Iterations 2 to 8 start
-       output j's search at input (slot + j) mod 16, which avoids the loss of
-       row 2.
+     - A refused grant leaves its pointer in place. The diagonal sweep of
+       iterations 2 to 8 (row 25) avoids the loss of row 2.
      - pointer (this case), workload (aligned pointers, 16 cells per slot)
      - passes
    * - 13
@@ -268,3 +269,22 @@ runs are those of the run table.
      - The column starts at the blocks' east edge, x = 142.78 um.
      - section 14.8
      - fixed
+   * - 25
+     - Inputs 0 to 7 are matched with outputs 8 to 15 in iteration 1 of
+       every slot, because g(i + 8) = i and a(i) = i + 8 and MT = 1 keeps
+       both there. With all 256 queues backlogged, the free inputs 8 to 15
+       form a block. In two of every 16 slots the search start
+       (slot[3:0] + j) mod 16 of every free output 0 to 7 precedes the
+       block, so they all grant its lowest free input and each of
+       iterations 2 to 8 adds one pair. 40 of 320 slots had 15 pairs, 15.875
+       cells per slot.
+     - high
+     - Iterations 2 to 8 sweep the 16 diagonals (j - i) mod 16 of the
+       request matrix from diagonal slot[3:0] on, three in iterations 2 and
+       3 and two in each later one. A diagonal's pairs share no port and
+       join together, so every pair is looked at once and the match is
+       maximal in every slot (specification, section 5).
+     - fullload, the matcher's assertion that no free input requests a free
+       output after iteration 8
+     - passes (fullload: 320 of 320 slots with 16 pairs, 16.000 cells per
+       slot)

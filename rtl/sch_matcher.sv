@@ -50,6 +50,37 @@ module sch_matcher
                 | ({PORTS{~masked_seen[PORTS-1]}} & request & ~(request_seen << 1));
   endfunction
 
+  function automatic logic [PORTS-1:0] rotate_up(input logic [PORTS-1:0] value,
+                                                 input int               step);
+    rotate_up = (value << step) | (value >> (PORTS - step));
+  endfunction
+
+  // Pair (i, j) lies on diagonal (j - i) mod 16, so the mask is wiring only
+  function automatic logic [PORTS*PORTS-1:0] pair_mask(input logic [PORTS-1:0] diagonal);
+    for (int i = 0; i < PORTS; i++) begin
+      for (int j = 0; j < PORTS; j++) begin
+        pair_mask[PORTS*i+j] = diagonal[(j - i) & (PORTS - 1)];
+      end
+    end
+  endfunction
+
+  function automatic logic [PORTS-1:0] row_hit(input logic [PORTS*PORTS-1:0] pairs,
+                                               input logic [PORTS-1:0]       columns);
+    for (int i = 0; i < PORTS; i++) begin
+      row_hit[i] = |(pairs[PORTS*i +: PORTS] & columns);
+    end
+  endfunction
+
+  function automatic logic [PORTS-1:0] column_hit(input logic [PORTS*PORTS-1:0] pairs,
+                                                  input logic [PORTS-1:0]       rows);
+    for (int j = 0; j < PORTS; j++) begin
+      column_hit[j] = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        column_hit[j] = column_hit[j] | (pairs[PORTS*i+j] & rows[i]);
+      end
+    end
+  endfunction
+
   function automatic logic [3:0] encode(input logic [PORTS-1:0] one_hot);
     encode = '0;
     for (int b = 0; b < PORTS; b++) begin
@@ -114,7 +145,7 @@ module sch_matcher
   end
 
   // ----------------------------------------------------------------------------
-  // Iteration
+  // Iteration state
   // ----------------------------------------------------------------------------
 
   logic [PORTS-1:0] row_free;
@@ -126,7 +157,20 @@ module sch_matcher
   logic [3:0]       work_out_input [PORTS];
   logic [3:0]       grant_pointer  [PORTS];
   logic [3:0]       accept_pointer [PORTS];
+  logic             second;
 
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      busy_in[i] = ~row_free[i] & ((i < GROUP_PORTS) | hi_enable_slot);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Iteration 1, request-grant-accept
+  // ----------------------------------------------------------------------------
+
+  logic [PORTS-1:0] row_first;
+  logic [PORTS-1:0] column_first;
   logic [PORTS-1:0] grant_upper    [PORTS];
   logic [PORTS-1:0] grant_request  [PORTS];
   logic [PORTS-1:0] grant          [PORTS];
@@ -136,25 +180,31 @@ module sch_matcher
   logic [PORTS-1:0] joined_in;
   logic [PORTS-1:0] joined_out;
 
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      busy_in[i] = ~row_free[i] & ((i < GROUP_PORTS) | hi_enable_slot);
-    end
-  end
-
-  // Grant search start
-  // The first iteration starts at the grant pointer and the others at the
-  // slot number plus the output. Both are known a cycle ahead, so the start
-  // is held as a mask register and the adder stays out of the loop.
+  // The grant search starts at the grant pointer. It is held as a mask
+  // register loaded a cycle ahead, so the adder stays out of the loop.
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < PORTS; j++) begin
       if (!rst_n) begin
         grant_upper[j] <= from_start(4'(j));
       end else if (slot_last) begin
         grant_upper[j] <= from_start(grant_pointer[j]);
-      end else begin
-        grant_upper[j] <= from_start(slot_low + 4'(j));
       end
+    end
+  end
+
+  // Every port is free in cycle 0, so the arbiters read their own copy of the
+  // free sets, loaded with the slot and cleared after cycle 0. This keeps them
+  // out of the loop and idle in cycles 1 to 7 without a gate.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      row_first    <= PORTS'((1 << GROUP_PORTS) - 1);
+      column_first <= '1;
+    end else if (slot_last) begin
+      row_first    <= enabled_next;
+      column_first <= ~xbar_bp;
+    end else begin
+      row_first    <= '0;
+      column_first <= '0;
     end
   end
 
@@ -162,7 +212,7 @@ module sch_matcher
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
       for (int i = 0; i < PORTS; i++) begin
-        grant_request[j][i] = request[i][j] & row_free[i] & column_free[j];
+        grant_request[j][i] = request[i][j] & row_first[i] & column_first[j];
       end
       grant[j] = round_robin(grant_request[j], grant_upper[j]);
     end
@@ -185,6 +235,132 @@ module sch_matcher
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Iterations 2 to 8, diagonal sweep
+  // ----------------------------------------------------------------------------
+
+  logic [PORTS-1:0]       diagonal_first;
+  logic [PORTS-1:0]       diagonal_second;
+  logic [PORTS-1:0]       diagonal_third;
+  logic [PORTS-1:0]       diagonal_last;
+  logic [PORTS*PORTS-1:0] request_flat;
+  logic [PORTS*PORTS-1:0] sweep_first;
+  logic [PORTS*PORTS-1:0] sweep_second;
+  logic [PORTS*PORTS-1:0] sweep_third;
+  logic [PORTS-1:0]       taken_in_first;
+  logic [PORTS-1:0]       taken_out_first;
+  logic [PORTS-1:0]       rows_first;
+  logic [PORTS-1:0]       columns_first;
+  logic [PORTS-1:0]       taken_in_second;
+  logic [PORTS-1:0]       taken_out_second;
+  logic [PORTS-1:0]       rows_second;
+  logic [PORTS-1:0]       columns_second;
+  logic [PORTS-1:0]       taken_in_third;
+  logic [PORTS-1:0]       taken_out_third;
+  logic [PORTS-1:0]       rows_third;
+  logic [PORTS-1:0]       columns_third;
+  logic [PORTS-1:0]       swept_in;
+  logic [PORTS-1:0]       swept_out;
+  logic [3:0]             offset_first;
+  logic [3:0]             offset_second;
+  logic [3:0]             offset_third;
+  logic [3:0]             swept_output   [PORTS];
+  logic [3:0]             swept_input    [PORTS];
+  logic [PORTS-1:0]       swept_row      [PORTS];
+
+  // Diagonals of the next cycle
+  // Cycle 1 takes diagonals s, s + 1 and s + 2 (s = slot_low), and each later
+  // cycle the next three or two after the last one taken. The masks are zero
+  // in cycle 0, which keeps the sweep out of iteration 1 without a gate.
+  assign diagonal_last = (|diagonal_third) ? diagonal_third : diagonal_second;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      diagonal_first  <= '0;
+      diagonal_second <= '0;
+      diagonal_third  <= '0;
+    end else if (slot_last) begin
+      diagonal_first  <= '0;
+      diagonal_second <= '0;
+      diagonal_third  <= '0;
+    end else if (slot_first) begin
+      diagonal_first  <= PORTS'(1) << slot_low;
+      diagonal_second <= rotate_up(PORTS'(1) << slot_low, 1);
+      diagonal_third  <= rotate_up(PORTS'(1) << slot_low, 2);
+    end else begin
+      diagonal_first  <= rotate_up(diagonal_last, 1);
+      diagonal_second <= rotate_up(diagonal_last, 2);
+      diagonal_third  <= second ? rotate_up(diagonal_last, 3) : '0;
+    end
+  end
+
+  // Requests on this cycle's diagonals
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      request_flat[PORTS*i +: PORTS] = request[i];
+    end
+    sweep_first  = request_flat & pair_mask(diagonal_first);
+    sweep_second = request_flat & pair_mask(diagonal_second);
+    sweep_third  = request_flat & pair_mask(diagonal_third);
+  end
+
+  // Three diagonals in turn
+  // The pairs of one diagonal share no port, so every pair with both ends
+  // free is taken at once and the next diagonal sees the ports left over.
+  assign taken_in_first   = row_free & row_hit(sweep_first, column_free);
+  assign taken_out_first  = column_free & column_hit(sweep_first, row_free);
+  assign rows_first       = row_free & ~taken_in_first;
+  assign columns_first    = column_free & ~taken_out_first;
+
+  assign taken_in_second  = rows_first & row_hit(sweep_second, columns_first);
+  assign taken_out_second = columns_first & column_hit(sweep_second, rows_first);
+  assign rows_second      = rows_first & ~taken_in_second;
+  assign columns_second   = columns_first & ~taken_out_second;
+
+  assign taken_in_third   = rows_second & row_hit(sweep_third, columns_second);
+  assign taken_out_third  = columns_second & column_hit(sweep_third, rows_second);
+  assign rows_third       = rows_second & ~taken_in_third;
+  assign columns_third    = columns_second & ~taken_out_third;
+
+  assign swept_in  = taken_in_first | taken_in_second | taken_in_third;
+  assign swept_out = taken_out_first | taken_out_second | taken_out_third;
+
+  // Partners of the swept ports
+  // A port taken on diagonal d pairs with the port d away, so the partner's
+  // index is an offset from the diagonal's register and needs no encoder on
+  // the take.
+  assign offset_first  = encode(diagonal_first);
+  assign offset_second = encode(diagonal_second);
+  assign offset_third  = encode(diagonal_third);
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (taken_in_first[p]) begin
+        swept_output[p] = 4'(p) + offset_first;
+      end else if (taken_in_second[p]) begin
+        swept_output[p] = 4'(p) + offset_second;
+      end else begin
+        swept_output[p] = 4'(p) + offset_third;
+      end
+
+      if (taken_out_first[p]) begin
+        swept_input[p] = 4'(p) - offset_first;
+      end else if (taken_out_second[p]) begin
+        swept_input[p] = 4'(p) - offset_second;
+      end else begin
+        swept_input[p] = 4'(p) - offset_third;
+      end
+
+      swept_row[p] = ({PORTS{taken_in_first[p]}} & rotate_up(diagonal_first, p))
+                   | ({PORTS{taken_in_second[p]}} & rotate_up(diagonal_second, p))
+                   | ({PORTS{taken_in_third[p]}} & rotate_up(diagonal_third, p));
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Working and final match
+  // ----------------------------------------------------------------------------
+
   // Working match, cleared as the final match is loaded
   // Inputs are held as free rows with the hi_enable mask already applied, and
   // outputs as free columns with the sampled backpressure applied, which takes
@@ -201,31 +377,34 @@ module sch_matcher
       column_free <= ~xbar_bp;
       output_stop <= xbar_bp;
     end else begin
-      row_free    <= row_free & ~joined_in;
-      busy_out    <= busy_out | joined_out;
-      column_free <= column_free & ~joined_out;
+      row_free    <= rows_third & ~joined_in;
+      busy_out    <= busy_out | joined_out | swept_out;
+      column_free <= columns_third & ~joined_out;
     end
   end
 
-  // An accepted grant names its own input, so the output side encodes the grant
-  // in parallel with the accept arbiters.
+  // A free port's entry is written every cycle and holds once the port is
+  // matched, so the late take signals enable nothing. An entry left by a port
+  // that stays free is never read. An accepted grant names its own input, so
+  // the output side encodes the grant in parallel with the accept arbiters.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
         work_in_output[p] <= '0;
         work_out_input[p] <= '0;
       end else begin
-        if (joined_in[p]) begin
-          work_in_output[p] <= encode(accept[p]);
+        if (row_free[p]) begin
+          work_in_output[p] <= slot_first ? encode(accept[p]) : swept_output[p];
         end
-        if (joined_out[p]) begin
-          work_out_input[p] <= encode(grant[p]);
+        if (column_free[p]) begin
+          work_out_input[p] <= slot_first ? encode(grant[p]) : swept_input[p];
         end
       end
     end
   end
 
   // Final match after the eighth iteration
+  // Cycle 7 runs the sweep only, so the arbiters' pairs are left out here.
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
@@ -235,11 +414,11 @@ module sch_matcher
         last_out_valid[p] <= 1'b0;
         last_out_input[p] <= '0;
       end else if (slot_last) begin
-        last_pair[p]      <= joined_in[p] ? accept[p] : ({PORTS{busy_in[p]}} & (PORTS'(1) << work_in_output[p]));
-        last_in_valid[p]  <= busy_in[p] | joined_in[p];
-        last_in_output[p] <= joined_in[p] ? encode(accept[p]) : work_in_output[p];
-        last_out_valid[p] <= busy_out[p] | joined_out[p];
-        last_out_input[p] <= joined_out[p] ? encode(grant[p]) : work_out_input[p];
+        last_pair[p]      <= swept_row[p] | ({PORTS{busy_in[p]}} & (PORTS'(1) << work_in_output[p]));
+        last_in_valid[p]  <= busy_in[p] | swept_in[p];
+        last_in_output[p] <= row_free[p] ? swept_output[p] : work_in_output[p];
+        last_out_valid[p] <= busy_out[p] | swept_out[p];
+        last_out_input[p] <= column_free[p] ? swept_input[p] : work_out_input[p];
       end
     end
   end
@@ -249,11 +428,8 @@ module sch_matcher
   // ----------------------------------------------------------------------------
 
   // The pointers take the first iteration's pairs from the working match one
-  // cycle late, at the end of cycle 1, to keep the update out of the loop. Only
-  // the accept pointers of inputs matched in iteration 1 change, and those
-  // inputs take no part in later iterations, so the delay is never seen.
-  logic             second;
-
+  // cycle late, at the end of cycle 1, to keep the update out of the loop. The
+  // arbiters read them in cycle 0 only, so the delay is never seen.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       second <= 1'b0;
@@ -300,8 +476,10 @@ module sch_matcher
       for (int p = 0; p < PORTS; p++) begin
         assert ((grant[p] & (grant[p] - 1'b1)) == '0);
         assert ((accept[p] & (accept[p] - 1'b1)) == '0);
-        assert (!(joined_in[p] && busy_in[p]));
-        assert (!(joined_out[p] && busy_out[p]));
+        assert (!((joined_in[p] || swept_in[p]) && busy_in[p]));
+        assert (!((joined_out[p] || swept_out[p]) && busy_out[p]));
+        assert (!swept_in[p] || swept_row[p] == (PORTS'(1) << swept_output[p]));
+        assert (!swept_in[p] || (swept_out[swept_output[p]] && swept_input[swept_output[p]] == 4'(p)));
         assert (last_pair[p] == ({PORTS{last_in_valid[p]}} & (PORTS'(1) << last_in_output[p])));
         assert (!last_in_valid[p]
                 || (last_out_valid[last_in_output[p]] && last_out_input[last_in_output[p]] == 4'(p)));
@@ -310,8 +488,27 @@ module sch_matcher
       end
       assert (column_free == (~busy_out & ~output_stop));
       for (int j = 0; j < PORTS; j++) begin
-        assert (grant_upper[j] == from_start(slot_first ? grant_pointer[j] : slot_low + 4'(j)));
+        assert (!slot_first || grant_upper[j] == from_start(grant_pointer[j]));
       end
+
+      // Arbiters in cycle 0 only, diagonals s to s + 15 in cycles 1 to 7
+      assert (slot_first ? (row_first == row_free && column_first == column_free)
+                         : (joined_in == '0 && joined_out == '0));
+      assert (!slot_first || (diagonal_first | diagonal_second | diagonal_third) == '0);
+      assert (slot_first || diagonal_first != '0);
+      assert ((diagonal_first & (diagonal_first - 1'b1)) == '0);
+      assert (diagonal_second == rotate_up(diagonal_first, 1));
+      assert (diagonal_third == '0 || diagonal_third == rotate_up(diagonal_first, 2));
+      assert (!second || diagonal_first == (PORTS'(1) << slot_low));
+      assert (!slot_last || diagonal_second == rotate_up(PORTS'(1) << slot_low, PORTS - 1));
+
+      // Maximal match: no free input requests a free output after cycle 7
+      if (slot_last) begin
+        for (int i = 0; i < PORTS; i++) begin
+          assert ((request[i] & {PORTS{rows_third[i]}} & columns_third) == '0);
+        end
+      end
+
       assert ((avail2 & ~avail1) == '0);
       assert ((avail3 & ~avail2) == '0);
     end
