@@ -91,9 +91,7 @@ set_output_delay {*}$core_outside -min 0   $scan_core_outputs
 
 set register_outside [at_mean_arrival reg_clk]
 
-# The host drives reg_rst_n from its own reg_clk logic, so it takes the port's
-# budget like the other reg_ inputs.
-set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n}]
+set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
 set_input_delay  {*}$register_outside -max 4000 $register_inputs
 set_input_delay  {*}$register_outside -min 0    $register_inputs
@@ -113,6 +111,11 @@ set_output_delay {*}$register_outside -min 0    [get_ports {scan_out[3]}]
 # period and drop the hold check, which the synchronisers make meaningless.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# reg_rst_n asserts asynchronously too, and is released through the register
+# clock's reset synchroniser. Its spread is bounded to one reg_clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
 
 # CTRL.hi_reset reaches u_group_hi only at the asynchronous clears of the
 # group's two-stage reset synchroniser, through grp_rst_n, so the path gets

@@ -78,11 +78,11 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 # Asynchronous inputs and crossings
 # ------------------------------------------------------------------------------
 
-# The tester holds core_rst_n steady through the shift, and test mode takes it
-# past the synchronisers to every reset pin. Its hold and removal checks are
-# dropped, and its spread is bounded to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# The tester holds both resets steady through the shift, and test mode takes
+# them past the synchronisers to every reset pin. Their hold and removal checks
+# are dropped, and their spread is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Every chain stays on one clock, so no shift path runs between core_clk and
 # reg_clk. The paths between them are the register port's crossings, which end

@@ -82,14 +82,20 @@ top_supply_layer = "M9"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.request_held", "u_csr.access_done"]
-reason = "request and done levels of the register port's four-phase handshake, two stages each"
+from   = ["u_reg_port.request_open", "u_csr.access_done", "u_core_reset_sync.q"]
+reason = "request and done levels of the register port's four-phase handshake, and the released core reset that tells the port the core is running, two stages each"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.*", "u_reg_port.u_request_sync.*"]
-reason = "the core reset is asserted asynchronously and released through two-stage synchronisers"
+to     = ["u_core_reset_sync.*", "u_reg_port.u_request_sync.*", "u_reg_port.u_core_ready_sync.*"]
+reason = "the core reset is asserted asynchronously and released through two-stage synchronisers, and on reg_clk it clears the core-ready synchroniser, whose input is still low when the pin rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.*", "u_reg_port.u_done_sync.*"]
+reason = "the register reset is asserted asynchronously and released through the two-stage synchroniser on reg_clk"
 
 [[crossing]]
 scheme = "other"
@@ -100,12 +106,12 @@ reason = "each group releases its reset through its own two-stage synchroniser, 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
-reason = "the command is held while the request level is high and copied on the rise of its synchronised copy"
+reason = "the command is loaded only as the request level rises, held while it is high, and copied on the rise of its synchronised copy"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.access_rdata", "u_csr.access_error"]
-reason = "the read result is held while the done level is high and copied once its synchronised copy is seen"
+reason = "the read result is written as the done level rises and holds until the next access starts, through a core reset too, and the port takes it while the synchronised done is high and the request is open"
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions
