@@ -174,6 +174,10 @@ foreach iterm $::clock_macro_pins {
   incr number
 }
 
+# Far sinks
+set moved [clock_near_leaves $top_pins 40.0]
+utl::info FLW 9161 "clock: $moved flip-flops moved to a nearer leaf"
+
 detailed_placement
 connect_supplies
 estimate_parasitics -placement

@@ -238,3 +238,59 @@ proc clock_pad_branch {buffer pins target} {
     [clock_mean_arrival $pins] $target]
   return $added
 }
+
+# Whether a clock net reaches a port through buffers and inverters alone
+proc clock_ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# Moves each flip-flop that sits more than reach_um from its leaf buffer onto
+# the nearest ungated leaf of the same pins, when that leaf is at least twice
+# as near. The builder's clustering can leave such a sink on a long leaf wire,
+# whose slew at the pin then breaks the clock slew limit. Pins behind a clock
+# gate stay where they are.
+proc clock_near_leaves {pins reach_um} {
+  set leaves {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![clock_ungated $net]} continue
+    if {[lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+
+  set moved 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    if {[lsearch -exact $leaves $net] < 0} continue
+    set distance [clock_distance $net $x $y]
+    if {$distance <= $reach_um} continue
+    set best $net
+    set best_distance $distance
+    foreach leaf $leaves {
+      set leaf_distance [clock_distance $leaf $x $y]
+      if {$leaf_distance < $best_distance} {
+        set best $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    if {$best_distance > $distance / 2.0} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    utl::info FLW 9162 [format "clock: %s from %s (%.1f um) to %s (%.1f um)" [clock_pin_of $iterm] \
+      [$net getName] $distance [$best getName] $best_distance]
+  }
+  return $moved
+}

@@ -5,6 +5,14 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Buffering first
+# The matcher's slot-boundary enables reach hundreds of flip-flops, and their
+# unbuffered nets read as 16 ns of setup miss, which would put every cell
+# behind them on SLVT. The flow's own repair_design follows and finds the
+# nets already buffered.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
