@@ -317,8 +317,9 @@ following table.
      - ``core_rst_n``
      - ``core_clk``, in the top and in each group
      - every ``ing_*_ready`` falls with the assertion, ``ing_deq_valid`` and
-       ``xbar_valid`` are 0 until the first match, ``reg_ack`` stays 0 until
-       the reset ends, and ``CTRL`` returns to its reset values
+       ``xbar_valid`` are 0 from the first ``core_clk`` edge in the reset
+       until the first match, ``reg_ack`` is 0 until the reset ends, and
+       ``CTRL`` returns to its reset values
    * - register
      - ``reg_rst_n``
      - ``reg_clk``
@@ -327,6 +328,14 @@ following table.
      - ``core_rst_n`` or ``CTRL.hi_reset``
      - ``core_clk``, in ``u_group_hi``
      - ``ing_enq_ready[15:8]`` and ``ing_ack_ready[15:8]`` are 0
+
+At power-on both resets are asserted with both clocks running, and
+``core_rst_n`` is released only after ``reg_rst_n`` has been low across at
+least two rising edges of ``reg_clk``. ``reg_clk`` may stop afterwards while
+``reg_rst_n`` is asserted. Every register-clock flip-flop is reset only at
+``reg_clk`` edges, so without them the request flip-flop of the register port
+keeps its power-up value, and the core can make an access from it, a write
+to ``CTRL``, ``FRAME`` or ``BIST_CTRL`` included.
 
 A reset is released at the second rising edge of its clock at which its pin
 is sampled high. The first cycle after a core reset is cycle 0 of slot 0,
@@ -433,7 +442,7 @@ section 5, with a minimum of 0. Every input is driven by a
      - ``core_clk``
      - 470 ps
      - ``func``
-   * - ``reg_*``, ``reg_rst_n``
+   * - ``reg_*``
      - ``reg_clk``
      - 4 ns
      - ``func``
@@ -444,6 +453,10 @@ section 5, with a minimum of 0. Every input is driven by a
    * - ``core_rst_n``
      - none
      - 1,176 ps
+     - maximum delay from the pin in ``func``, no hold check
+   * - ``reg_rst_n``
+     - none
+     - 10 ns
      - maximum delay from the pin in ``func``, no hold check
    * - every port
      - chain's clock

@@ -203,7 +203,7 @@ The register ports are listed in the following table. All are timed on
    * - ``reg_rdata``
      - 32
      - out
-     - read data, valid while ``reg_ack`` is 1
+     - read data, valid while ``reg_ack`` is 1, and 0 after a write
    * - ``reg_error``
      - 1
      - out
@@ -253,7 +253,8 @@ until its next command, and channels 8 to 15 read 0 while clamped.
 -------------------
 
 The channel answers every dequeue command with exactly one acknowledgment,
-in command order. It carries the command's output and class, and reports the
+in command order. An acknowledgment may be presented from the cycle of its
+command on. It carries the command's output and class, and reports the
 queue's head after the dequeued cell has left. The head is the oldest cell of
 that queue among the cells whose enqueue notices were accepted in cycles
 before the acknowledgment is presented. When there is one, ``ing_ack_head`` is
@@ -332,9 +333,21 @@ The request crosses to ``core_clk`` through a two-stage synchronizer, the
 access is made on ``core_clk``, and its completion crosses back through a
 two-stage synchronizer. Read data is captured on ``reg_clk`` when the
 synchronized completion rises. The latency is not fixed, because it depends on
-the phase of the two clocks and, for ``RATE``, on the cycle within the slot,
-so the host waits for ``reg_ack``. The host's signals must stay stable from
-step 1 until ``reg_ack`` rises.
+the phase of the two clocks and, for ``CREDIT`` and ``RATE``, on the cycle
+within the slot, so the host waits for ``reg_ack``. The host's signals must
+stay stable from step 1 until ``reg_ack`` rises.
+
+With both clocks at their rated periods, no reset and no memory test running,
+the latency stays within the bounds of the following table, counted in
+``reg_clk`` cycles from the host's edge.
+
+===========================================  ============================
+Step                                         Largest latency
+===========================================  ============================
+``reg_req`` rising to ``reg_ack`` rising     under 4 cycles, under 5 for
+                                             ``CREDIT`` and ``RATE``
+``reg_req`` falling to ``reg_ack`` falling   under 3 cycles
+===========================================  ============================
 
 5. Registers
 ============
@@ -498,11 +511,12 @@ is given in the following table.
      - One presented after the last cycle of its bound is held and written
        at the next E(k+6) of its channel, a slot later, and the channel's next
        acknowledgment waits behind it. Until it is written the class counts
-       with age 0 at any choice of that channel. One presented after the
-       channel's next dequeue command is outside the protocol. It leaves the
-       outstanding entry of the newer command set, because an entry is only
-       cleared by an acknowledgment of its own output and class. Counts and
-       credits are never affected.
+       with age 0 at any choice of that channel. If the channel's next
+       command leaves while it is held, its write still sets the recorded
+       head but leaves the outstanding entry of that command set, because an
+       entry is cleared only by the acknowledgment of its own command. One
+       presented in or after the cycle of the channel's next dequeue command
+       is outside the protocol. Counts and credits are never affected.
    * - register write and refill on one ``RATE`` word
      - Refill reads use cycle 7 of the slot before the refill and cycles 0
        to 3 of the refill slot, and register accesses use cycle 5, so they
@@ -553,15 +567,25 @@ first cycle after a reset is the cycle after that edge.
        may or may not have taken effect. A request still high in the first
        cycle after the release is taken as a new access.
    * - core reset during an open access
-     - ``reg_ack`` stays 0 until the core reset ends, and the access is then
-       made on the reset registers. A ``CTRL`` or ``FRAME`` write then
-       replaces the reset value.
+     - ``reg_ack`` is 0 from the assertion of ``core_rst_n`` until the second
+       ``reg_clk`` edge after the core's synchronized reset releases. An
+       access whose ``reg_ack`` had not risen is then made once on the reset
+       registers, so a ``CTRL`` read returns 0b110 and a ``CTRL`` or
+       ``FRAME`` write replaces the reset value before ``reg_ack`` rises.
+   * - core reset after ``reg_ack``
+     - The access is complete and is not made again. The reset ends it, and
+       a ``reg_req`` still high at a ``reg_clk`` edge after the assertion is
+       taken as a new access, as after a register reset. A host that lowers
+       ``reg_req`` at the first ``reg_clk`` edge at which it sees ``reg_ack``
+       never has an access made twice.
    * - hi group reset during an open access
      - The access is not affected.
    * - transfer in the cycle of a core reset
      - Every ``ing_enq_ready`` and ``ing_ack_ready`` falls with the
-       assertion of ``core_rst_n``, so nothing is accepted, and
-       ``ing_deq_valid`` and ``xbar_valid`` are 0 until the first match.
+       assertion of ``core_rst_n``, so nothing is accepted.
+       ``ing_deq_valid`` and ``xbar_valid`` are free in the cycle in which
+       ``core_rst_n`` falls, and 0 from the first rising edge of
+       ``core_clk`` in the reset until the first match.
    * - transfer in the first cycle after a core reset
      - That cycle is cycle 0 of slot 0. Channels 0 to 7 accept, a notice
        there has arrival slot 0. An acknowledgment there is accepted but has

@@ -102,7 +102,10 @@ group reset, hi      ``core_rst_n`` and not ``CTRL.hi_reset``    ``u_group_hi``
 Every flip-flop outside the synchronizers has a synchronous reset from its
 domain's synchronized reset, or none, because ASAP7 has no scan flip-flop with an asynchronous
 reset. Every ``*_ready`` and ``reg_ack`` is ANDed with its domain's
-synchronized reset, so it falls with the asynchronous assertion. Every
+synchronized reset, so it falls with the asynchronous assertion. ``reg_ack``
+is also ANDed with a core-ready flag, synchronized to ``reg_clk`` from the
+released core reset and cleared from ``core_rst_n``, so it falls with either
+reset. Every
 clock-gate enable is forced on during reset, so that gated flip-flops are reset
 too. What each reset does alone is given in section 12.
 
@@ -531,8 +534,8 @@ E(4+k) or E(5+k), so the scrub never races a write.
 
 An acknowledgment is held in its ingress port and written at the next E(k+6)
 of its input, which can fall in the next slot. It clears the input's
-outstanding entry when the entry holds its output and class and, when
-``ing_ack_head`` is 1, writes the stamp ``ing_ack_slot`` mod 1,024 and sets
+outstanding entry unless it was still held when the input's next dequeue
+command left (section 6) and, when ``ing_ack_head`` is 1, writes the stamp ``ing_ack_slot`` mod 1,024 and sets
 the aged flag to ((now - ``ing_ack_slot``) mod 65,536 >= ``SAT``). An
 acknowledgment presented no later than cycle k + 5 of slot s + 1, two cycles
 after its command, is written at E(k+6) of that slot (E0 or E1 of slot s + 2
@@ -579,27 +582,51 @@ head read and the age comparison inside, and leaves none to spare.
 5. Matching rule
 ================
 
-The matcher follows stage I of "Hierarchical Scheduling for DiffServ
-Classes", section III-B, with the departures listed at the end of this
-section. The rule is as follows.
+The matcher's first iteration follows stage I of "Hierarchical Scheduling for
+DiffServ Classes", section III-B. Its later iterations sweep the diagonals of
+the request matrix. The departures from the paper are listed at the end of
+this section. The rule is as follows.
 
 * The request matrix is R(i, j) with the more-than-one bits MT(i, j) of
   section 7. Rows 8 to 15 are cleared while ``CTRL.hi_enable`` is 0 and column
   j while ``xbar_bp[j]`` is 1, both as sampled at E7 of the previous slot.
-* Iteration n (1 to 8) runs in cycle n - 1. Every unmatched output grants one
-  requesting unmatched input, and every unmatched input accepts one grant.
-  Accepted pairs join the match. Searches run start, start + 1 and so on,
-  modulo 16.
-* In iteration 1 output j's grant search starts at its grant pointer g(j).
-  In iterations 2 to 8 it starts at input (slot[3:0] + j) mod 16, where
-  slot is the number of the slot being matched.
-* Input i's accept search starts at its accept pointer a(i) in every
-  iteration.
+* Iteration n (1 to 8) runs in cycle n - 1.
+* In iteration 1 every output j grants one requesting input, and every input
+  i that receives a grant accepts one. Output j's search starts at its grant
+  pointer g(j) and input i's at its accept pointer a(i). Searches run start,
+  start + 1 and so on, modulo 16. Accepted pairs join the match.
+* Pair (i, j) lies on diagonal (j - i) mod 16. Iterations 2 to 8 take the 16
+  diagonals in the order (s + n) mod 16, n = 0 to 15, where s is bits 3:0 of
+  the number of the slot being matched. Iterations 2 and 3 take three
+  diagonals each and iterations 4 to 8 two each, as given in the table below.
+* Within an iteration the diagonals are taken one after the other. On a
+  diagonal every pair with R(i, j) = 1 whose input and output are both still
+  unmatched joins the match. The next diagonal sees the ports matched on the
+  earlier ones.
 * Pointers move only in iteration 1. When output j's grant to input i is
   accepted, g(j) stays at i if MT(i, j) is 1 and moves to i + 1 mod 16
   otherwise. A refused grant, or no grant, leaves g(j) unchanged. When input i
   accepts output j, a(i) becomes j. Otherwise a(i) is unchanged.
 * After a core reset g(j) = j and a(i) = i.
+
+The diagonals of iterations 2 to 8 are given in the following table, modulo
+16.
+
+=========  =====  ======================
+Iteration  Cycle  Diagonals, in order
+=========  =====  ======================
+2          1      s, s + 1, s + 2
+3          2      s + 3, s + 4, s + 5
+4          3      s + 6, s + 7
+5          4      s + 8, s + 9
+6          5      s + 10, s + 11
+7          6      s + 12, s + 13
+8          7      s + 14, s + 15
+=========  =====  ======================
+
+Every pair is looked at once after iteration 1, and a matched port stays
+matched for the rest of the slot. After iteration 8 no unmatched input
+requests an unmatched output, so the match is maximal in every slot.
 
 The departures from the paper are given in the following table.
 
@@ -613,14 +640,16 @@ The departures from the paper are given in the following table.
    * - Iterations
      - up to N, until the matching is maximal
      - at most eight, one per clock, because the slot has eight cycles. The
-       match can stay short of maximal.
-   * - Grant search start, iterations 2 to 8
-     - g(j)
-     - (slot[3:0] + j) mod 16. When every grant pointer sits on one input and
-       every group is backlogged, searches that start at g(j) all pick the
-       same next input, and each iteration adds one pair, eight per slot.
-       Distinct starts that turn with the slot number reach sixteen pairs
-       without favoring any input (findings 2 and 12).
+       match is still maximal in every slot, because iterations 2 to 8 look
+       at every pair once and never free a matched port.
+   * - Iterations 2 to 8
+     - request, grant and accept, with searches from g(j) and a(i)
+     - a sweep of the 16 diagonals. Searches that start at a per-output input
+       can all pick the same input and add one pair an iteration, whether
+       they start at aligned grant pointers or at distinct starts that all
+       precede a block of free inputs. The pairs of one diagonal share no
+       port, so each diagonal is taken whole, and taking all 16 in turn
+       leaves no free pair that requests (findings 2 and 25).
    * - Grant pointer on a refused grant
      - set in the grant step, before the accept
      - unchanged. The update waits for the accept, and only an accepted grant
@@ -658,14 +687,12 @@ acknowledgment was written reads its wait modulo 65,536 until the age
 saturates, at most ``SAT`` slots later.
 
 Each input keeps one outstanding entry (output, class, valid). It is set at
-the choice and cleared when an acknowledgment of that output and class is
-written. An acknowledgment of another queue leaves the entry alone, because
-one taken after the input's next command would otherwise clear the newer
-entry and let the following choice age the newer class from a departed
-head's stamp. A
-class whose acknowledgment has not been written by its next choice counts
-with age 0, so a departed head's stamp is never used. The arriving stamp is
-not forwarded to the selector. An acknowledgment within the bound of section
+the choice and cleared when the acknowledgment of that choice's command is
+written. An acknowledgment that is still held when the channel's next command
+leaves belongs to an older command, so its write sets the recorded head and
+leaves the entry alone. A class whose acknowledgment has not been written by
+its next choice counts with age 0, so a departed head's stamp is never used.
+The arriving stamp is not forwarded to the selector. An acknowledgment within the bound of section
 4.4 is written at E(k+6), and the input's next choice reads its head word at
 E(k) of a later slot, so the stamp is always in the macro by then. A later
 acknowledgment is covered by the outstanding entry.
@@ -796,7 +823,9 @@ buckets and the pointers. Slot t is processed in the following order.
       entry,
    c. every acknowledgment written in slot t sets the recorded head to
       ``ing_ack_slot`` when ``ing_ack_head`` is 1 and clears the outstanding
-      entry if the entry holds the acknowledged output and class,
+      entry, unless it was accepted before the cycle of the input's dequeue
+      command of slot t, which makes it the acknowledgment of an older
+      command,
    d. credit refill and then consumption (section 9).
 
 An acknowledgment is written in slot t when it is presented in one of the
@@ -856,6 +885,11 @@ The power-down sequence is as follows.
 4. Set ``hi_reset``.
 5. The board turns VDD_SW off.
 
+``hi_clamp`` is set only as step 3 of the power-down sequence. Set while
+``hi_enable`` is 1, it gates at the ports the dequeue commands that
+``u_group_hi`` has already counted, and their cells are never commanded
+again.
+
 After power-up every queue of inputs 8 to 15 is empty.
 
 12. Resets of each domain
@@ -873,10 +907,12 @@ Each reset can act alone. Its effect is given in the following table.
    * - core
      - thresholds, aged flags, outstanding entries and ports of both
        groups, pointers, match, crossbar port, buckets, slot timer, frame
-       position, BIST engines, ``CTRL`` (to ``hi_enable`` 0, ``hi_clamp`` 1, ``hi_reset`` 1) and
-       ``FRAME``
-     - register-port logic on ``reg_clk``, contents of every macro (rates
-       included)
+       position, BIST engines, ``CTRL`` (to ``hi_enable`` 0, ``hi_clamp`` 1,
+       ``hi_reset`` 1), ``FRAME``, and the register port's core-ready flag on
+       ``reg_clk``, which holds ``reg_ack`` at 0 and ends an acknowledged
+       access
+     - an open register request and its command, the last read result,
+       contents of every macro (rates included)
    * - register
      - the register port's handshake, aborting the open request
      - all scheduling state and every core-clock register
@@ -900,6 +936,18 @@ and starts the top's engine on the rate table. Each engine runs March C-
 and all-one words on every macro of its level in parallel, one operation per
 cycle. The longest run is the rate table's 128 words at ten operations each,
 1,280 core cycles. A start is ignored while an engine is busy.
+
+The timing of a start is given in the following table, in core cycles after
+cycle C, in which the ``BIST_CTRL`` write is made.
+
+==========================================  ==========================
+Event                                       Core cycles
+==========================================  ==========================
+``BIST_STATUS.busy`` reads 1                from C + 2
+group engines busy                          C + 2 to C + 642
+ingress readies of each group 0             C + 2 to C + 643 (642)
+``BIST_STATUS.busy`` 0 and ``done`` 1       from C + 1,283
+==========================================  ==========================
 
 While a group's engine is busy its wrappers hand the macros to the engine and
 its ingress ports are not ready. BIST must run only with every queue empty and
