@@ -42,12 +42,12 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=credit",
-      "+test=pointer",
+      "+test=pointer,fullload",
       "+test=pending",
-      "+test=ack",
+      "+test=ack,late_ack_twice",
       "+test=longwait",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,reg_core_reset_after_ack",
+      "+test=reg_reset,reg_core_reset_before_ack",
       "+test=power",
       "+test=regs",
       "+test=bist"

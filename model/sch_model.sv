@@ -26,6 +26,7 @@ package sch_model_pkg;
     int class_id;
     bit head;
     int head_slot;
+    bit older;
   } ack_t;
 
   // ----------------------------------------------------------------------------
@@ -189,12 +190,10 @@ package sch_model_pkg;
       int grant     [PORTS];
       int input_of  [PORTS];
       int output_of [PORTS];
-      int start;
-      int available;
 
       for (int i = 0; i < PORTS; i++)
         for (int j = 0; j < PORTS; j++) begin
-          available = pair_total(i, j) - ((this_match[i] == j) ? 1 : 0);
+          int available = pair_total(i, j) - ((this_match[i] == j) ? 1 : 0);
           request[i][j] = (available >= 1) && !backpressure[j] && (i < GROUP_PORTS || high_enable);
           more[i][j]    = (available >= 2);
         end
@@ -205,46 +204,48 @@ package sch_model_pkg;
         join_iteration[n] = 0;
       end
 
-      for (int iteration = 1; iteration <= SLOT_CYCLES; iteration++) begin
+      // Iteration 1, grants from the pointers
+      for (int j = 0; j < PORTS; j++) begin
+        grant[j] = -1;
+        for (int n = 0; n < PORTS; n++) begin
+          int i = (grant_ptr[j] + n) % PORTS;
+          if (request[i][j]) begin
+            grant[j] = i;
+            break;
+          end
+        end
+      end
 
-        // Grants
-        for (int j = 0; j < PORTS; j++) begin
-          grant[j] = -1;
-          if (input_of[j] >= 0)
-            continue;
-          start = (iteration == 1) ? grant_ptr[j] : ((slot_number & 15) + j) % PORTS;
-          for (int n = 0; n < PORTS; n++) begin
-            int i = (start + n) % PORTS;
-            if (request[i][j] && output_of[i] < 0) begin
-              grant[j] = i;
-              break;
-            end
+      // Accepts
+      for (int i = 0; i < PORTS; i++)
+        for (int n = 0; n < PORTS; n++) begin
+          int j = (accept_ptr[i] + n) % PORTS;
+          if (grant[j] == i) begin
+            output_of[i]      = j;
+            input_of[j]       = i;
+            join_iteration[j] = 1;
+            break;
           end
         end
 
-        // Accepts
+      // Pointers move in iteration 1 only
+      for (int j = 0; j < PORTS; j++)
+        if (grant[j] >= 0 && output_of[grant[j]] == j)
+          grant_ptr[j] = more[grant[j]][j] ? grant[j] : (grant[j] + 1) % PORTS;
+      for (int i = 0; i < PORTS; i++)
+        if (output_of[i] >= 0)
+          accept_ptr[i] = output_of[i];
+
+      // Iterations 2 to 8, one diagonal after another
+      for (int n = 0; n < PORTS; n++) begin
+        int diagonal = ((slot_number & 15) + n) % PORTS;
         for (int i = 0; i < PORTS; i++) begin
-          if (output_of[i] >= 0)
-            continue;
-          for (int n = 0; n < PORTS; n++) begin
-            int j = (accept_ptr[i] + n) % PORTS;
-            if (grant[j] == i) begin
-              output_of[i]      = j;
-              input_of[j]       = i;
-              join_iteration[j] = iteration;
-              break;
-            end
+          int j = (i + diagonal) % PORTS;
+          if (request[i][j] && output_of[i] < 0 && input_of[j] < 0) begin
+            output_of[i]      = j;
+            input_of[j]       = i;
+            join_iteration[j] = diagonal_iteration(n);
           end
-        end
-
-        // Pointers move in the first iteration only
-        if (iteration == 1) begin
-          for (int j = 0; j < PORTS; j++)
-            if (grant[j] >= 0 && output_of[grant[j]] == j)
-              grant_ptr[j] = more[grant[j]][j] ? grant[j] : (grant[j] + 1) % PORTS;
-          for (int i = 0; i < PORTS; i++)
-            if (output_of[i] >= 0)
-              accept_ptr[i] = output_of[i];
         end
       end
 
@@ -252,6 +253,11 @@ package sch_model_pkg;
         last_match[i] = this_match[i];
         this_match[i] = output_of[i];
       end
+    endfunction
+
+    // Iteration 2 takes three diagonals, 3 the next three, 4 to 8 two each
+    function int diagonal_iteration(int n);
+      return (n < 6) ? 2 + n / 3 : 4 + (n - 6) / 2;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -266,13 +272,13 @@ package sch_model_pkg;
 
       slot = slot_number & 32'hFFFF;
 
-      // An acknowledgment of another queue leaves the entry alone, so a late
-      // one never exposes the departed head of a newer command.
+      // An older acknowledgment writes its stamp but leaves the entry of
+      // the newer command set.
       foreach (acks[n]) begin
         int i = acks[n].input_port;
         if (acks[n].head)
           head_slot[i][acks[n].output_port][acks[n].class_id] = acks[n].head_slot & 32'hFFFF;
-        if (outstanding_output[i] == acks[n].output_port && outstanding_class[i] == acks[n].class_id)
+        if (!acks[n].older)
           outstanding_valid[i] = 1'b0;
       end
 

@@ -42,7 +42,18 @@ module guadalope_sch_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  always #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  // A run may stretch a half period of reg_clk to set its phase against
+  // core_clk. A stretch only slows the clock.
+  real  reg_stretch_ns = 0.0;
+
+  initial begin
+    forever begin
+      real half = REG_PERIOD_NS / 2.0 + reg_stretch_ns;
+      reg_stretch_ns = 0.0;
+      #(half);
+      reg_clk = ~reg_clk;
+    end
+  end
 
   // Number and time of the last rising edge of core_clk
   longint  edge_count = 0;
@@ -198,8 +209,12 @@ module guadalope_sch_tb;
   bit [15:0] ack_ready_at_ack;
   bit        ctrl_port_check   = 1'b0;
   bit        high_quiet        = 1'b0;
-  int        watchdog_slots    = 4000;
+  int        watchdog_slots    = 0;
   int        reg_hold_cycles   = 0;
+  bit        idle_ready_check  = 1'b0;
+  bit        pair_count_watch  = 1'b0;
+  int        full_match_slots  = 0;
+  int        short_match_slots = 0;
 
   // Landing edge of register writes
   longint    request_edge      = 0;
@@ -222,10 +237,13 @@ module guadalope_sch_tb;
   int unsigned random_state;
   sch_model    model;
 
+  // Set by a sweep to name its current try in every error
+  string       fail_context  = "";
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
-      $display("ERROR slot %0d cycle %0d: %s", abs_slot, cycle_in_slot, message);
+      $display("ERROR slot %0d cycle %0d: %s%s", abs_slot, cycle_in_slot, message, fail_context);
   endfunction
 
   function automatic int unsigned random32();
@@ -275,6 +293,7 @@ module guadalope_sch_tb;
   int        ack_latency_min   [PORTS];
   int        ack_latency_max   [PORTS];
   int        enqueue_gap_percent = 0;
+  int        older_acks          = 0;
 
   // Traffic generator
   bit [15:0] traffic_inputs  = '0;
@@ -474,6 +493,9 @@ module guadalope_sch_tb;
     if (clamp_check && (ing_enq_ready[15:8] !== '0 || ing_ack_ready[15:8] !== '0 || ing_deq_valid[15:8] !== '0))
       fail($sformatf("u_group_hi port active while clamped (enq %h ack %h deq %h)",
                      ing_enq_ready[15:8], ing_ack_ready[15:8], ing_deq_valid[15:8]));
+    if (idle_ready_check && after_release >= 2 && (ing_enq_ready !== 16'h00FF || ing_ack_ready !== 16'h00FF))
+      fail($sformatf("readies after a core reset with no traffic: enq %h ack %h, expected 00ff (inputs 8 to 15 clamped, no memory test)",
+                     ing_enq_ready, ing_ack_ready));
     if (cycle_count < test_busy_until && (ing_enq_ready !== '0 || ing_ack_ready !== '0))
       fail($sformatf("ingress port ready while the memory test is busy (enq %h ack %h)",
                      ing_enq_ready, ing_ack_ready));
@@ -557,6 +579,19 @@ module guadalope_sch_tb;
 
   function automatic void check_handshakes();
     int slot_label = phase_known ? abs_slot : 0;
+
+    // An acknowledgment still held when its channel's next command leaves
+    // belongs to an older command. This pass runs before the cycle's own
+    // acceptances are filed, since one taken with the command is its own.
+    for (int i = 0; i < PORTS; i++)
+      if (ing_deq_valid[i] === 1'b1)
+        for (int n = 0; n < 4; n++)
+          foreach (ack_ring[n][m])
+            if (ack_ring[n][m].input_port == i && !ack_ring[n][m].older) begin
+              ack_ring[n][m].older = 1'b1;
+              older_acks++;
+            end
+
     for (int i = 0; i < PORTS; i++) begin
 
       // Enqueue
@@ -587,6 +622,7 @@ module guadalope_sch_tb;
         ack.class_id    = ack_class[i];
         ack.head        = ack_head[i];
         ack.head_slot   = ack_slot[i];
+        ack.older       = 1'b0;
         if (last_ack_label[i] == label)
           fail($sformatf("channel %0d had two acknowledgments accepted for one write slot", i));
         last_ack_label[i] = label;
@@ -721,6 +757,16 @@ module guadalope_sch_tb;
 
   // Runs at cycle 1 of every slot, when the crossbar shows the last match
   function automatic void slot_monitor();
+    if (pair_count_watch) begin
+      int pairs = $countones(xbar_valid);
+      if (pairs == PORTS) begin
+        full_match_slots++;
+      end else begin
+        short_match_slots++;
+        fail($sformatf("match of slot %0d has %0d pairs with every queue backlogged, expected 16",
+                       abs_slot - 1, pairs));
+      end
+    end
     if (watch_output >= 0) begin
       if (xbar_valid[watch_output] === 1'b1 && int'(xbar_input[4*watch_output +: 4]) == watch_input) begin
         run_length++;
@@ -769,6 +815,30 @@ module guadalope_sch_tb;
   always @(negedge reg_clk)
     if (!reg_rst_n && reg_ack === 1'b1 && $realtime > 30.0)
       fail("reg_ack high in register-port reset");
+
+  // The core synchroniser releases at the second rising edge of core_clk that
+  // samples core_rst_n high.
+  int      core_high_edges = 0;
+  bit      reset_ack_watch = 1'b0;
+  realtime ack_rise_time   = 0.0;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_high_edges = 0;
+    else if (core_high_edges < 2)
+      core_high_edges++;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (reset_ack_watch && (core_rst_n !== 1'b1 || core_high_edges < 2))
+      fail($sformatf("reg_ack rose at %0.3f ns with the core in reset (core_rst_n %b, %0d edges since it rose)",
+                     $realtime, core_rst_n, core_high_edges));
+  end
+
+  always @(negedge core_clk)
+    if (reset_ack_watch && reg_ack === 1'b1 && (core_rst_n !== 1'b1 || core_high_edges < 2))
+      fail($sformatf("reg_ack high at %0.3f ns with the core in reset (core_rst_n %b, %0d edges since it rose)",
+                     $realtime, core_rst_n, core_high_edges));
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
@@ -870,26 +940,32 @@ module guadalope_sch_tb;
     high_quiet = 1'b0;
     if (error !== 1'b0)
       fail($sformatf("write of %h to %h gave an error", data, address));
+    if (address == ADDR_CTRL && ctrl_port_check)
+      check_high_ports(data);
+    if (address == ADDR_FRAME && model.frame_pos >= ((data[15:0] < 16) ? 16 : int'(data[15:0])) - 1)
+      fail("FRAME written while the frame position was beyond the new length");
+    if (address >= ADDR_RATE && address < ADDR_RATE + 12'h200) begin
+      int word = int'(address - ADDR_RATE) / 4;
+      if (rate_check && word % 8 < CREDIT_CLASSES && last_refill_slot[word / 8] > reg_request_slot)
+        fail($sformatf("RATE word %0d written across its refill", word));
+    end
+    model_write(address, data);
+  endtask
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data);
     if (address == ADDR_CTRL) begin
-      if (ctrl_port_check)
-        check_high_ports(data);
       model.write_ctrl(data);
       if (data[2])
         model.reset_high_group();
     end else if (address == ADDR_FRAME) begin
-      if (model.frame_pos >= ((data[15:0] < 16) ? 16 : int'(data[15:0])) - 1)
-        fail("FRAME written while the frame position was beyond the new length");
       model.frame_slots = int'(data[15:0]);
     end else if (address == ADDR_BIST_CTRL) begin
       if (data[0])
         model.after_memory_test();
     end else if (address >= ADDR_RATE && address < ADDR_RATE + 12'h200) begin
-      int word = int'(address - ADDR_RATE) / 4;
-      if (rate_check && word % 8 < CREDIT_CLASSES && last_refill_slot[word / 8] > reg_request_slot)
-        fail($sformatf("RATE word %0d written across its refill", word));
-      model.write_rate(word, data);
+      model.write_rate(int'(address - ADDR_RATE) / 4, data);
     end
-  endtask
+  endfunction
 
   // A CTRL write is made on the core clock before its acknowledgment crosses
   // back, so idle channels 8 to 15 already show the new clamp and group reset.
@@ -994,16 +1070,16 @@ module guadalope_sch_tb;
   // falls in that same time step reaches this net only at the first clock
   // edge. +reset_fall_ns holds the pins high after the deposit and lowers them
   // before the first rising edge, as at power-on.
-  task automatic apply_reset();
-    if (reset_fall_ns >= period_ns / 2.0)
+  task automatic apply_reset(input bit first);
+    if (first && reset_fall_ns >= period_ns / 2.0)
       fail($sformatf("reset_fall_ns %0.3f is not before the first rising edge at %0.3f ns", reset_fall_ns, period_ns / 2.0));
-    if (power_on && reset_fall_ns <= 0.0)
+    if (first && power_on && reset_fall_ns <= 0.0)
       fail("power_on needs reset_fall_ns above zero");
-    if (power_on)
+    if (first && power_on)
       hold_clears();
-    if (reset_fall_ns > 0.0)
+    if (first && reset_fall_ns > 0.0)
       #(reset_fall_ns);
-    if (power_on)
+    if (first && power_on)
       release_clears();
     core_reset_hold = 16;
     core_rst_n      = 1'b0;
@@ -1136,14 +1212,15 @@ module guadalope_sch_tb;
   // the first refill, whatever the macro held before.
   function automatic int rate_setting(int j, int c);
     case (test_name)
-      "workload": return (c == 0) ? 32'h0002_0002 : ((j % 2 == 0) ? 32'h0001_0001 : 32'h0);
-      "random":   return {16'(random_below(3)), 16'd2};
-      "credit":   return (j == 3 && c <= 1) ? 32'h0001_0001 : ((j == 6) ? 32'h0001_0001 : 32'h0);
-      "bist":     return {16'(c % 2), 16'd1};
-      "ack":      return 32'h0;
-      "longwait": return 32'h0;
-      "pointer":  return 32'h0;
-      default:    return (c == 0 || c == 2) ? 32'h0001_0001 : 32'h0;
+      "workload":       return (c == 0) ? 32'h0002_0002 : ((j % 2 == 0) ? 32'h0001_0001 : 32'h0);
+      "random":         return {16'(random_below(3)), 16'd2};
+      "credit":         return (j == 3 && c <= 1) ? 32'h0001_0001 : ((j == 6) ? 32'h0001_0001 : 32'h0);
+      "bist":           return {16'(c % 2), 16'd1};
+      "ack":            return 32'h0;
+      "longwait":       return 32'h0;
+      "pointer":        return 32'h0;
+      "late_ack_twice": return (j == 0 && c == 0) ? 32'h0002_0002 : 32'h0;
+      default:          return (c == 0 || c == 2) ? 32'h0001_0001 : 32'h0;
     endcase
   endfunction
 
@@ -1279,10 +1356,11 @@ module guadalope_sch_tb;
     drain('1, 200);
   endtask
 
+  // Every third input answers some commands a cycle past the bound.
   task automatic run_random();
     for (int i = 0; i < PORTS; i++) begin
       ack_latency_min[i] = 1;
-      ack_latency_max[i] = 2;
+      ack_latency_max[i] = (i % 3 == 0) ? 3 : 2;
     end
     bring_up('1);
     set_frame(16);
@@ -1365,22 +1443,27 @@ module guadalope_sch_tb;
     drain('1, 200);
   endtask
 
-  // Outputs in the order they join the deep match below
-  localparam int DEEP_OUTPUTS [8] = '{5, 7, 8, 9, 10, 11, 0, 3};
+  // Pairs of the deep match in the order they join it
+  localparam int DEEP_INPUTS  [8] = '{4, 12, 10, 9, 8, 7, 6, 5};
+  localparam int DEEP_OUTPUTS [8] = '{4, 13, 14, 15, 0, 1, 2, 3};
 
   task automatic run_pointer();
     bring_up('1);
 
-    // Deep match. With the pointers still at their reset values and a slot
-    // number that is a multiple of 16, input 5 + m requests the outputs from
-    // DEEP_OUTPUTS[m] on, so every iteration adds exactly one pair and output
-    // 3 joins input 12 in the eighth.
+    // Deep match. With the pointers still at their reset values, input 4
+    // requests all eight outputs, each of which grants it in iteration 1, and
+    // it accepts output 4. Every other output has one more requester, on the
+    // last diagonal that its iteration takes in a slot whose number is 15
+    // modulo 16. Each of iterations 2 to 8 then adds exactly one pair, and
+    // output 3 joins input 5 in the eighth.
     bp_force = '1;
-    for (int m = 0; m < 8; m++)
-      for (int n = m; n < 8; n++)
-        push_cells(5 + m, DEEP_OUTPUTS[n], 5, 1);
+    for (int m = 0; m < 8; m++) begin
+      push_cells(DEEP_INPUTS[0], DEEP_OUTPUTS[m], 5, 1);
+      if (m > 0)
+        push_cells(DEEP_INPUTS[m], DEEP_OUTPUTS[m], 5, 1);
+    end
     wait_notices_sent();
-    while ((abs_slot + 1) % 16 != 0)
+    while ((abs_slot + 2) % 16 != 0)
       wait_slots(1);
     bp_force = '0;
     wait_slots(1);
@@ -1975,48 +2058,459 @@ module guadalope_sch_tb;
     drain('1, 200);
   endtask
 
+  // Output 0 has two EF credits a frame, and input 0 holds six EF and six BE
+  // cells for it, all older than the saturated age. Input 0 is matched with
+  // output 0 in slots s - 3 to s - 1 and answers every command in its cycle
+  // 6, a cycle past the bound. Each answer is still held when the next
+  // command leaves, so it must not clear that command's entry. In slot s EF is
+  // out of credit and still outstanding, so it counts with age 0 and BE wins.
+  task automatic run_late_ack_twice();
+    int first_older;
+    int opened;
+    bring_up('1);
+    set_frame(16);
+
+    bp_force[0] = 1'b1;
+    push_cells(0, 0, 0, 6);
+    push_cells(0, 0, 5, 6);
+    wait_notices_sent();
+    wait_slots(AGE_MAX + 2);
+
+    // The frame's refill of output 0 must not fall in slots s - 3 to s - 1.
+    ack_latency_min[0] = 3;
+    ack_latency_max[0] = 3;
+    while (model.frame_pos < 2 || model.frame_pos > 10)
+      wait_slots(1);
+    served_classes[0].delete();
+    first_older = older_acks;
+    opened      = abs_slot;
+    bp_force[0] = 1'b0;
+    wait_slots(3);
+    bp_force[0] = 1'b1;
+    wait_slots(6);
+    ack_latency_min[0] = 1;
+    ack_latency_max[0] = 2;
+
+    if (served_classes[0].size() != 3 || served_classes[0][0] != 0 || served_classes[0][1] != 0)
+      fail($sformatf("input 0 served classes %p in slots %0d to %0d, expected EF twice by credit and then one more",
+                     served_classes[0], opened + 2, opened + 4));
+    else if (served_classes[0][2] != CLASSES - 1)
+      fail($sformatf("slot %0d: input 0 chose class %0d with EF out of credit and its acknowledgment not yet written, expected BE",
+                     opened + 4, served_classes[0][2]));
+    if (older_acks - first_older != 2)
+      fail($sformatf("%0d acknowledgments of input 0 were held past the next command, expected 2",
+                     older_acks - first_older));
+    $display("late acknowledgments: input 0 served %p from slot %0d", served_classes[0], opened + 2);
+    bp_force[0] = 1'b0;
+    drain('1, 100);
+  endtask
+
+  // Inputs 0 to 7 are matched once with outputs 8 to 15, which leaves the
+  // grant pointers of those outputs on them and their accept pointers on
+  // those outputs. With every queue then backlogged and refilled as it
+  // drains, iteration 1 makes the same eight pairs in every slot, and the
+  // later iterations must find the other eight.
+  localparam int FULL_SLOTS = 320;
+
+  task automatic run_fullload();
+    bring_up('1);
+
+    bp_force = '1;
+    for (int i = 0; i < GROUP_PORTS; i++)
+      push_cells(i, i + GROUP_PORTS, random_class(), 5);
+    wait_notices_sent();
+    bp_force = '0;
+    wait_slots(1);
+    bp_force = '1;
+    wait_slots(4);
+    for (int i = 0; i < GROUP_PORTS; i++)
+      if (model.grant_ptr[i + GROUP_PORTS] != i || model.accept_ptr[i] != i + GROUP_PORTS)
+        fail($sformatf("after the first match g(%0d) = %0d and a(%0d) = %0d, expected %0d and %0d",
+                       i + GROUP_PORTS, model.grant_ptr[i + GROUP_PORTS], i, model.accept_ptr[i],
+                       i, i + GROUP_PORTS));
+
+    // Five cells in each of the 256 queues
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS; j++) begin
+        int held = 0;
+        for (int c = 0; c < CLASSES; c++)
+          held += cells[cell_index(i, j, c)].size();
+        push_cells(i, j, random_class(), 5 - held);
+      end
+    wait_notices_sent();
+
+    closed_loop = 1'b1;
+    bp_force    = '0;
+    wait_slots(4);
+    full_match_slots  = 0;
+    short_match_slots = 0;
+    figure_cells      = 0;
+    figure_start      = abs_slot;
+    figure_end        = abs_slot + FULL_SLOTS;
+    pair_count_watch  = 1'b1;
+    wait_slots(FULL_SLOTS);
+    pair_count_watch = 1'b0;
+    wait_slots(2);
+    $display("full load: %0d of %0d matches with 16 pairs, %0.3f cells per slot",
+             full_match_slots, full_match_slots + short_match_slots,
+             real'(figure_cells) / real'(figure_end - figure_start));
+    if (full_match_slots + short_match_slots < FULL_SLOTS)
+      fail($sformatf("only %0d matches counted, expected %0d", full_match_slots + short_match_slots, FULL_SLOTS));
+    drain('1, 200);
+  endtask
+
+  // Write seen at the rising reg_clk edge of its reg_ack. The host lowers
+  // reg_req 1.5 ns after that edge, and core_rst_n falls delay_ns later, for
+  // two or three core cycles. The core reset rises at a drive point, as the
+  // bench's count of cycles after the release expects.
+  task automatic write_then_core_reset(input logic [11:0] address, input logic [31:0] data, input real delay_ns);
+    int guard = 0;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    do begin
+      @(posedge reg_clk);
+      #0.001;
+      guard++;
+    end while (reg_ack !== 1'b1 && guard < 400);
+    if (reg_ack !== 1'b1 || reg_error !== 1'b0) begin
+      fail($sformatf("write of %h to %h: ack %b error %b", data, address, reg_ack, reg_error));
+      return;
+    end
+    model_write(address, data);
+    #(1.5 - 0.001);
+    reg_req = 1'b0;
+    #(delay_ns);
+    core_reset_hold = 2;
+    core_rst_n      = 1'b0;
+  endtask
+
+  // Case A. A CTRL write of its present value, a FRAME write and a memory
+  // test start, each done before a core reset, are never made again.
+  localparam int AFTER_ACK_STEPS = 11;
+
+  task automatic run_reg_core_reset_after_ack();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] rate;
+    int          failed [3] = '{0, 0, 0};
+    reset_ack_watch = 1'b1;
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < AFTER_ACK_STEPS; step++) begin
+        real delay_ns = 0.5 * step;
+        int  errors_before;
+        power_up_high();
+        errors_before = errors;
+        if (kind == 0) begin
+          address = ADDR_CTRL;
+          data    = CTRL_ENABLE;
+        end else if (kind == 1) begin
+          address = ADDR_FRAME;
+          data    = 32'd48 + step;
+        end else begin
+          address = ADDR_BIST_CTRL;
+          data    = 32'd1;
+        end
+        fail_context = $sformatf(" (write of %0h to %h, core reset %0.1f ns after reg_req fell)", data, address, delay_ns);
+        write_then_core_reset(address, data, delay_ns);
+        wait (in_reset);
+        idle_ready_check = 1'b1;
+        wait (core_rst_n === 1'b1);
+
+        // The rate word that software loads after the reset
+        if (kind == 2) begin
+          rate = {16'(step + 1), 16'h00A5};
+          reg_write_checked(ADDR_RATE + 12'h1FC, rate);
+          reg_read_expect(ADDR_BIST_STATUS, 0);
+          wait_cycles(1400);
+          reg_read_expect(ADDR_RATE + 12'h1FC, rate);
+
+          // The interrupted test leaves the rate table unknown.
+          for (int w = 0; w < RATE_WORDS - 1; w++)
+            model.rate_known[w] = 1'b0;
+        end
+
+        reg_read_expect(ADDR_CTRL, CTRL_RESET | CTRL_CLAMP);
+        reg_read_expect(ADDR_FRAME, 64);
+        reg_read_expect(ADDR_BIST_STATUS, 0);
+        wait_phase();
+        idle_ready_check = 1'b0;
+        if (errors > errors_before)
+          failed[kind]++;
+      end
+    fail_context    = "";
+    reset_ack_watch = 1'b0;
+    $display("core reset after reg_ack: reset 0 to %0.1f ns after reg_req fell, failed tries CTRL %0d of %0d, FRAME %0d of %0d, BIST_CTRL %0d of %0d",
+             0.5 * (AFTER_ACK_STEPS - 1), failed[0], AFTER_ACK_STEPS, failed[1], AFTER_ACK_STEPS,
+             failed[2], AFTER_ACK_STEPS);
+  endtask
+
+  // Waits for the falling edge of reg_clk after next, having stretched the
+  // low half before it so that this edge comes phase_ps after a rising edge
+  // of core_clk.
+  task automatic align_reg_clk(input int phase_ps);
+    longint period_ps = longint'(period_ns * 1000.0 + 0.5);
+    longint rise_ps;
+    longint edge_ps;
+    longint stretch_ps;
+    @(posedge reg_clk);
+    rise_ps = longint'($realtime * 1000.0 + 0.5);
+    #0.5;
+    edge_ps    = longint'(edge_time * 1000.0 + 0.5);
+    stretch_ps = (phase_ps - (rise_ps + longint'(REG_PERIOD_NS * 1500.0) - edge_ps)) % period_ps;
+    if (stretch_ps < 0)
+      stretch_ps += period_ps;
+    reg_stretch_ns = real'(stretch_ps) / 1000.0;
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+  endtask
+
+  // One access with a core reset of three core cycles falling delay_ns after
+  // reg_req rises. The host lowers reg_req 1.5 ns after reg_ack rises.
+  task automatic access_with_core_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                        input real delay_ns, output bit reset_first, output logic [31:0] read_data,
+                                        output real ack_ns);
+    realtime request_time = $realtime;
+    realtime reset_time   = 0.0;
+    realtime ack_time     = 0.0;
+    bit      acknowledged = 1'b0;
+    int      guard        = 0;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    read_data = 'x;
+    fork
+      begin
+        #(delay_ns);
+        core_reset_hold = 3;
+        core_rst_n      = 1'b0;
+        reset_time      = $realtime;
+      end
+      begin
+        do begin
+          @(posedge reg_clk);
+          #0.001;
+          guard++;
+        end while (reg_ack !== 1'b1 && guard < 400);
+        if (reg_ack === 1'b1) begin
+          acknowledged = 1'b1;
+          ack_time     = ack_rise_time;
+          read_data    = reg_rdata;
+          if (reg_error !== 1'b0)
+            fail($sformatf("access to %h across a core reset gave an error", address));
+          if (write)
+            model_write(address, data);
+        end
+        #(1.5 - 0.001);
+        reg_req = 1'b0;
+      end
+    join
+    if (!acknowledged)
+      fail($sformatf("no reg_ack for the access to %h", address));
+    wait (core_rst_n === 1'b1 && core_reset_hold == 0);
+    guard = 0;
+    while (reg_ack !== 1'b0 && guard < 400) begin
+      @(negedge reg_clk);
+      guard++;
+    end
+    reset_first = reset_time < ack_time;
+    ack_ns      = ack_time - request_time;
+  endtask
+
+  // Case B. A CTRL read and a FRAME write meet a core reset falling at
+  // times swept in 600 ps steps from reg_req, at two phases of reg_clk
+  // against core_clk. Offsets of 50 ps and phases on a 24 ps grid keep every
+  // reset edge off every clock edge.
+  localparam int REQUEST_PHASES_PS [2] = '{120, 696};
+  localparam int BEFORE_ACK_STEPS      = 90;
+
+  task automatic run_reg_core_reset_before_ack();
+    reset_ack_watch = 1'b1;
+    foreach (REQUEST_PHASES_PS[p])
+      for (int kind = 0; kind < 2; kind++) begin
+        string access;
+        int    tries      = 0;
+        int    reset_open = 0;
+        int    failed     = 0;
+        int    tail       = 0;
+        real   ack_min    = 1.0e9;
+        real   ack_max    = 0.0;
+        if (kind == 0)
+          access = "CTRL read";
+        else
+          access = "FRAME write";
+        for (int step = 0; step < BEFORE_ACK_STEPS && tail < 2; step++) begin
+          real         delay_ns = 0.05 + 0.6 * step;
+          bit          reset_first;
+          logic [31:0] read_data;
+          real         ack_ns;
+          logic [31:0] frame = 32'd16 + 32'(step % 48);
+          int          errors_before = errors;
+          fail_context = $sformatf(" (%s, core reset %0.2f ns after reg_req, phase %0d ps)",
+                                   access, delay_ns, REQUEST_PHASES_PS[p]);
+          if (kind == 0)
+            reg_write_checked(ADDR_CTRL, CTRL_ENABLE);
+          align_reg_clk(REQUEST_PHASES_PS[p]);
+          if (kind == 0)
+            access_with_core_reset(1'b0, ADDR_CTRL, 32'h0, delay_ns, reset_first, read_data, ack_ns);
+          else
+            access_with_core_reset(1'b1, ADDR_FRAME, frame, delay_ns, reset_first, read_data, ack_ns);
+          tries++;
+          if (reset_first) begin
+            reset_open++;
+          end else begin
+            ack_min = (ack_ns < ack_min) ? ack_ns : ack_min;
+            ack_max = (ack_ns > ack_max) ? ack_ns : ack_max;
+            if (delay_ns > ack_ns + 1.5)
+              tail++;
+          end
+
+          // The access is made once, on the reset registers when it was open
+          // at the reset.
+          if (kind == 0 && reset_first && read_data !== 32'(CTRL_RESET | CTRL_CLAMP))
+            fail($sformatf("CTRL read with the reset before reg_ack returned %h, expected %h",
+                           read_data, CTRL_RESET | CTRL_CLAMP));
+          if (kind == 0 && !reset_first && read_data !== 32'(CTRL_ENABLE))
+            fail($sformatf("CTRL read with the reset after reg_ack returned %h, expected %h",
+                           read_data, CTRL_ENABLE));
+          if (kind == 1)
+            reg_read_expect(ADDR_FRAME, reset_first ? frame : 64);
+          if (errors > errors_before)
+            failed++;
+        end
+        fail_context = "";
+        if (tail < 2)
+          fail($sformatf("the reset sweep did not pass the end of the %s access at phase %0d ps",
+                         access, REQUEST_PHASES_PS[p]));
+        $display("core reset before reg_ack: %s at phase %0d ps, %0d tries, reset before reg_ack in %0d, reg_ack %0.1f to %0.1f ns after reg_req otherwise, %0d tries failed",
+                 access, REQUEST_PHASES_PS[p], tries, reset_open, ack_min, ack_max, failed);
+      end
+    reset_ack_watch = 1'b0;
+  endtask
+
   // ----------------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------------
 
+  // +test takes one run or several separated by commas, because the sign-off
+  // allows at most twelve simulations. Each run after the first starts from
+  // both resets and the bench's defaults.
+  string run_list = "workload";
+  int    run_slots = 0;
+
+  function automatic void split_runs(input string list, ref string names [$]);
+    int first = 0;
+    names.delete();
+    for (int n = 0; n <= list.len(); n++)
+      if (n == list.len() || list[n] == ",") begin
+        names.push_back(list.substr(first, n - 1));
+        first = n + 1;
+      end
+  endfunction
+
+  function automatic int run_budget(input string name);
+    case (name)
+      "longwait", "regs", "reg_core_reset_after_ack": return 6000;
+      "reg_core_reset_before_ack":                    return 9000;
+      default:                                        return 4000;
+    endcase
+  endfunction
+
+  function automatic void restore_run_defaults();
+    traffic_inputs      = '0;
+    traffic_outputs     = '1;
+    traffic_classes     = '1;
+    traffic_percent     = 0;
+    closed_loop         = 1'b0;
+    bp_force            = '0;
+    bp_percent          = 0;
+    enqueue_gap_percent = 0;
+    rate_check          = 1'b1;
+    watch_output        = -1;
+    watch_input         = -1;
+    starvation_even     = 1'b0;
+    starvation_odd      = 1'b0;
+    clamp_check         = 1'b0;
+    ctrl_port_check     = 1'b0;
+    reg_hold_cycles     = 0;
+    figure_start        = -1;
+    figure_end          = -1;
+    pair_watch          = 1'b0;
+    credit_watch        = 1'b0;
+    landing_watch       = 1'b0;
+    bist_watch          = 1'b0;
+    bist_landing        = -1;
+    idle_ready_check    = 1'b0;
+    reset_ack_watch     = 1'b0;
+    pair_count_watch    = 1'b0;
+    fail_context        = "";
+    for (int i = 0; i < PORTS; i++) begin
+      ack_latency_min[i] = 1;
+      ack_latency_max[i] = 2;
+      notices[i].delete();
+      enq_active[i] = 1'b0;
+    end
+  endfunction
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string names [$];
+    void'($value$plusargs("test=%s", run_list));
     void'($value$plusargs("seed=%d", seed));
     board_reset = $test$plusargs("board_reset");
     void'($value$plusargs("reset_fall_ns=%f", reset_fall_ns));
     power_on = $test$plusargs("power_on");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    for (int n = 0; n < test_name.len(); n++)
-      random_state = random_state * 31 + test_name[n];
+    for (int n = 0; n < run_list.len(); n++)
+      random_state = random_state * 31 + run_list[n];
     if (random_state == 0)
       random_state = 1;
+    split_runs(run_list, names);
     #0;
 
-    apply_reset();
-    case (test_name)
-      "workload":   run_workload();
-      "random":     run_random();
-      "credit":     run_credit();
-      "pointer":    run_pointer();
-      "pending":    run_pending();
-      "ack":        run_ack();
-      "longwait":   run_longwait();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "power":      run_power();
-      "regs":       run_regs();
-      "bist":       run_bist();
-      default:      fail($sformatf("unknown run %s", test_name));
-    endcase
+    apply_reset(1'b1);
+    foreach (names[n]) begin
+      if (n > 0) begin
+        restore_run_defaults();
+        run_slots += abs_slot;
+        apply_reset(1'b0);
+      end
+      test_name = names[n];
+      case (test_name)
+        "workload":                  run_workload();
+        "random":                    run_random();
+        "credit":                    run_credit();
+        "pointer":                   run_pointer();
+        "pending":                   run_pending();
+        "ack":                       run_ack();
+        "longwait":                  run_longwait();
+        "core_reset":                run_core_reset();
+        "reg_reset":                 run_reg_reset();
+        "power":                     run_power();
+        "regs":                      run_regs();
+        "bist":                      run_bist();
+        "late_ack_twice":            run_late_ack_twice();
+        "fullload":                  run_fullload();
+        "reg_core_reset_after_ack":  run_reg_core_reset_after_ack();
+        "reg_core_reset_before_ack": run_reg_core_reset_before_ack();
+        default:                     fail($sformatf("unknown run %s", test_name));
+      endcase
+      $display("%s done at slot %0d, %0d errors", test_name, abs_slot, errors);
+    end
     finish_run();
   end
 
   // Watchdog
   initial begin
-    static string name = "workload";
-    void'($value$plusargs("test=%s", name));
-    if (name == "longwait" || name == "regs")
-      watchdog_slots = 6000;
+    static string list = "workload";
+    string        names [$];
+    void'($value$plusargs("test=%s", list));
+    split_runs(list, names);
+    watchdog_slots = 0;
+    foreach (names[n])
+      watchdog_slots += run_budget(names[n]);
     #(period_ns * SLOT_CYCLES * watchdog_slots);
     fail($sformatf("watchdog after %0d slots", watchdog_slots));
     finish_run();
@@ -2026,7 +2520,8 @@ module guadalope_sch_tb;
     int total = 0;
     foreach (served[i, j])
       total += served[i][j];
-    $display("run %s: %0d slots, %0d dequeue commands, %0d errors", test_name, abs_slot, total, errors);
+    $display("run %s: %0d slots, %0d dequeue commands, %0d older acknowledgments, %0d errors",
+             run_list, run_slots + abs_slot, total, older_acks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
