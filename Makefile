@@ -204,8 +204,8 @@ do-route-group:
 	$(GROUP_ORFS_LATE) do-5_2_route
 	cp $(GROUP_RESULTS)/5_2_route.odb $(GROUP_RESULTS)/5_2_route_drt.odb
 
-# ECO rounds on the routed database (flow/lib/eco_round.tcl): setup at SS,
-# then hold at FF in functional and shift mode, each on parasitics extracted
+# ECO rounds on the routed database (flow/lib/eco_round.tcl): slew at FF and
+# SS, setup at SS, then hold at FF in functional and shift mode, each on parasitics extracted
 # from the routed database in a session that holds its corner alone. The
 # final stage takes the last round's database.
 # The router's session is repeated while each attempt stops on a new pin
@@ -236,8 +236,12 @@ GROUP_ECO_ARGS = ECO_LAYERS='M2-M6 M4-M6' ECO_ADJUST='M2-M6 0.25' ECO_DONT_USE='
 
 .PHONY: eco-group do-eco-group
 eco-group: route-group
-	$(call stage,$(GROUP_STAMPS)/eco,$(GROUP_ECO_IN),$(GROUP_ECO_SETUP_MARGIN) $(GROUP_ECO_HOLD_MARGIN) $(GROUP_ECO_SHIFT_MARGIN),$(GROUP_RESULTS)/5_2_route.odb,do-eco-group)
+	$(call stage,$(GROUP_STAMPS)/eco,$(GROUP_ECO_IN),$(GROUP_ECO_SLEW_MARGIN) $(GROUP_ECO_SETUP_MARGIN) $(GROUP_ECO_HOLD_MARGIN) $(GROUP_ECO_SHIFT_MARGIN),$(GROUP_RESULTS)/5_2_route.odb,do-eco-group)
 
+# Design rounds come first, at FF and then SS, as in the top. Run 36's group
+# left 16 pins of one u_occupancy net up to 351 ps at FF against 320 ps after
+# routing. The margin is in percent, as the flow's slew margin.
+GROUP_ECO_SLEW_MARGIN  ?= 20
 GROUP_ECO_SETUP_MARGIN ?= 5
 GROUP_ECO_HOLD_MARGIN  ?= 2
 # The shift round's worst endpoints are input ports (top_match_output to
@@ -250,7 +254,9 @@ GROUP_ECO_HOLD_MARGIN  ?= 2
 GROUP_ECO_SHIFT_MARGIN ?= 5
 
 do-eco-group: kit-libs
-	$(call eco_round,$(GROUP_SS_LIBS),$(GROUP_RESULTS)/5_2_route_drt.odb,$(GROUP_RESULTS)/5_2_eco_setup.odb,$(GROUP_SDC),setup,$(GROUP_ECO_SETUP_MARGIN),$(GROUP_REPORTS)/eco_setup,$(NUM_CORES),$(GROUP_ECO_ARGS))
+	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_route_drt.odb,$(GROUP_RESULTS)/5_2_eco_slew.odb,$(GROUP_SDC),design,$(GROUP_ECO_SLEW_MARGIN),$(GROUP_REPORTS)/eco_slew,$(NUM_CORES),$(GROUP_ECO_ARGS))
+	$(call eco_round,$(GROUP_SS_LIBS),$(GROUP_RESULTS)/5_2_eco_slew.odb,$(GROUP_RESULTS)/5_2_eco_slew_ss.odb,$(GROUP_SDC),design,$(GROUP_ECO_SLEW_MARGIN),$(GROUP_REPORTS)/eco_slew_ss,$(NUM_CORES),$(GROUP_ECO_ARGS))
+	$(call eco_round,$(GROUP_SS_LIBS),$(GROUP_RESULTS)/5_2_eco_slew_ss.odb,$(GROUP_RESULTS)/5_2_eco_setup.odb,$(GROUP_SDC),setup,$(GROUP_ECO_SETUP_MARGIN),$(GROUP_REPORTS)/eco_setup,$(NUM_CORES),$(GROUP_ECO_ARGS))
 	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_eco_setup.odb,$(GROUP_RESULTS)/5_2_eco_hold.odb,$(GROUP_SDC),hold,$(GROUP_ECO_HOLD_MARGIN),$(GROUP_REPORTS)/eco_hold,$(NUM_CORES),$(GROUP_ECO_ARGS))
 	$(call eco_round,$(GROUP_FF_LIBS),$(GROUP_RESULTS)/5_2_eco_hold.odb,$(GROUP_RESULTS)/5_2_eco_shift.odb,$(GROUP_SHIFT),hold,$(GROUP_ECO_SHIFT_MARGIN),$(GROUP_REPORTS)/eco_shift,$(NUM_CORES),$(GROUP_ECO_ARGS))
 	cp $(GROUP_RESULTS)/5_2_eco_shift.odb $(GROUP_RESULTS)/5_2_route.odb
