@@ -840,6 +840,29 @@ module guadalope_sch_tb;
       fail($sformatf("reg_ack high at %0.3f ns with the core in reset (core_rst_n %b, %0d edges since it rose)",
                      $realtime, core_rst_n, core_high_edges));
 
+  // reg_clk edges since the synchronized core reset released, up to two
+  int reg_edges_released = 0;
+
+  always @(negedge core_rst_n)
+    reg_edges_released = 0;
+
+  always @(posedge reg_clk)
+    if (core_high_edges < 2)
+      reg_edges_released = 0;
+    else if (reg_edges_released < 2)
+      reg_edges_released++;
+
+  // reg_ack stays 0 until the second reg_clk edge after the release. The
+  // check waits 1 ps past the falling edge, because a sweep can lower
+  // core_rst_n exactly at that edge.
+  always @(negedge reg_clk)
+    if (reset_ack_watch) begin
+      #0.001;
+      if (reg_ack === 1'b1 && reg_edges_released < 2)
+        fail($sformatf("reg_ack high at %0.3f ns, %0d reg_clk edges after the core reset released",
+                       $realtime, reg_edges_released));
+    end
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     int guard = 0;
