@@ -14,16 +14,16 @@ guadalope_sch,synth_cells,25629
 guadalope_sch,timed_endpoints,15899
 guadalope_sch,wire_length_um,252579
 sch_input_group,bench_cells_per_slot,16
-sch_input_group,cell_area_um2,4734.69
+sch_input_group,cell_area_um2,4761.32
 sch_input_group,core_area_um2,9054.06
 sch_input_group,die_area_um2,9495.43
 sch_input_group,excepted_endpoints,6
 sch_input_group,exceptions,6
-sch_input_group,hold_slack_ns,0.000698
+sch_input_group,hold_slack_ns,0.00183
 sch_input_group,max_delays_ns,0.588
 sch_input_group,period_ns,1.176
-sch_input_group,power_mw,33.2327
-sch_input_group,setup_slack_ns,0.007618
-sch_input_group,synth_cells,31226
-sch_input_group,timed_endpoints,23279
-sch_input_group,wire_length_um,226305
+sch_input_group,power_mw,33.5275
+sch_input_group,setup_slack_ns,0.014662
+sch_input_group,synth_cells,31592
+sch_input_group,timed_endpoints,23311
+sch_input_group,wire_length_um,225649
