@@ -166,9 +166,6 @@ if {$phase eq "repair"} {
     utl::info FLW 9310 "eco: [llength $unwired] nets enter repair without wires: $unwired"
   }
 
-  remove_fillers
-  global_route -start_incremental
-
   # Buffer chains
   # repair_design can buffer a high-fanout net as a chain rather than a tree,
   # which setup repair then cannot shorten (top, run 36: 13 buffers in a row
@@ -197,8 +194,21 @@ if {$phase eq "repair"} {
     if {[llength $names]} {
       remove_buffers {*}$names
     }
+
+    # The merged nets lose their wires before global routing opens, which
+    # otherwise stops on their old segments (GRT-0703).
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set name [$net getName]
+      if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     utl::info FLW 9314 "eco: [llength $names] buffers of chains of $::env(ECO_UNCHAIN) or more removed from failing paths"
   }
+
+  remove_fillers
+  global_route -start_incremental
 
   # A design round repairs slew and capacitance, its margin in percent.
   if {$::env(ECO_REPAIR) eq "setup"} {
