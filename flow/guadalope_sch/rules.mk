@@ -149,9 +149,8 @@ do-route-top:
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb
 
 # ECO rounds on the routed database (flow/lib/eco_round.tcl), on the group's
-# final views: slew at FF and SS, setup at SS, hold at FF in functional and
-# shift mode, and setup once more with buffer chains removed, each on
-# parasitics extracted from the routed database in a
+# final views: slew at FF and SS, setup at SS, then hold at FF in functional and
+# shift mode, each on parasitics extracted from the routed database in a
 # session that holds its corner alone. The final stage takes the last round's database.
 TOP_FINAL_FILES = $(addprefix $(TOP_VIEWS)/sch_input_group.,lef ss.lib ff.lib)
 TOP_ECO_ARGS = ECO_LAYERS='M2-M7 M4-M7' ECO_ADJUST='M2-M7 0.25 M2 0.20 M4 0.15 M6 0.10' ECO_DONT_USE='$(TOP_DONT_USE)'
@@ -169,12 +168,8 @@ TOP_ECO_HOLD_MARGIN  ?= 12
 TOP_ECO_SLEW_MARGIN ?= 20
 TOP_ECO_SLEW_CORNERS = FF SS
 
-# A last setup round removes buffer chains of this length or more from the
-# failing paths before it repairs (flow/lib/eco_round.tcl, ECO_UNCHAIN).
-TOP_ECO_UNCHAIN ?= 4
-
 eco-top: route-top
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_ECO_IN),$(TOP_ECO_SLEW_CORNERS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_UNCHAIN),$(TOP_RESULTS)/5_2_route.odb,do-eco-top)
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_ECO_IN),$(TOP_ECO_SLEW_CORNERS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN),$(TOP_RESULTS)/5_2_route.odb,do-eco-top)
 
 do-eco-top: kit-libs
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_route_drt.odb,$(TOP_RESULTS)/5_2_eco_slew.odb,constraints/guadalope_sch.func.sdc,design,$(TOP_ECO_SLEW_MARGIN),$(TOP_WORK)/eco_slew,$(TOP_THREADS),$(TOP_ECO_ARGS))
@@ -182,8 +177,7 @@ do-eco-top: kit-libs
 	$(call eco_round,$(TOP_SS_LIBS),$(TOP_RESULTS)/5_2_eco_slew_ss.odb,$(TOP_RESULTS)/5_2_eco_setup.odb,constraints/guadalope_sch.func.sdc,setup,$(TOP_ECO_SETUP_MARGIN),$(TOP_WORK)/eco_setup,$(TOP_THREADS),$(TOP_ECO_ARGS))
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_eco_setup.odb,$(TOP_RESULTS)/5_2_eco_hold.odb,constraints/guadalope_sch.func.sdc,hold,$(TOP_ECO_HOLD_MARGIN),$(TOP_WORK)/eco_hold,$(TOP_THREADS),$(TOP_ECO_ARGS))
 	$(call eco_round,$(TOP_FF_LIBS),$(TOP_RESULTS)/5_2_eco_hold.odb,$(TOP_RESULTS)/5_2_eco_shift.odb,constraints/guadalope_sch.shift.sdc,hold,$(TOP_ECO_HOLD_MARGIN),$(TOP_WORK)/eco_shift,$(TOP_THREADS),$(TOP_ECO_ARGS))
-	$(call eco_round,$(TOP_SS_LIBS),$(TOP_RESULTS)/5_2_eco_shift.odb,$(TOP_RESULTS)/5_2_eco_chain.odb,constraints/guadalope_sch.func.sdc,setup,$(TOP_ECO_SETUP_MARGIN),$(TOP_WORK)/eco_chain,$(TOP_THREADS),$(TOP_ECO_ARGS) ECO_UNCHAIN=$(TOP_ECO_UNCHAIN))
-	cp $(TOP_RESULTS)/5_2_eco_chain.odb $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_RESULTS)/5_2_eco_shift.odb $(TOP_RESULTS)/5_2_route.odb
 
 final-top: eco-top
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_FINAL_IN),,$(TOP_RESULTS)/6_final.gds,do-final-top)

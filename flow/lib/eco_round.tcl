@@ -33,8 +33,6 @@
 #   ECO_PRE       optional script sourced before the constraints
 #   ECO_DONT_USE  cells that repair may not use, as the flow's
 #   ECO_PHASE     extract, repair, route or report
-#   ECO_UNCHAIN   optional: in a setup round, runs of at least this many
-#                 buffers in a row on a failing path are removed first
 #   ECO_SPEF      parasitics written by extract and report, read by repair
 
 foreach name {ECO_LIBS ECO_IN ECO_OUT ECO_SDC ECO_SETRC ECO_RCX ECO_REPAIR ECO_MARGIN ECO_LAYERS ECO_ADJUST
@@ -164,47 +162,6 @@ if {$phase eq "repair"} {
   }
   if {[llength $unwired]} {
     utl::info FLW 9310 "eco: [llength $unwired] nets enter repair without wires: $unwired"
-  }
-
-  # Buffer chains
-  # repair_design can buffer a high-fanout net as a chain rather than a tree,
-  # which setup repair then cannot shorten (top, run 36: 13 buffers in a row
-  # after the slot-boundary enable of the matcher's match registers, -19.5 ps
-  # at SS). The chains on the failing paths are removed, so that repair
-  # buffers those nets again as trees.
-  if {$::env(ECO_REPAIR) eq "setup" && [info exists ::env(ECO_UNCHAIN)] && $::env(ECO_UNCHAIN) ne ""} {
-    with_output_to_variable path_report {
-      report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format full
-    }
-    set chained [dict create]
-    set run {}
-    foreach line [split $path_report \n] {
-      if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst_name pin_name master]} {
-        if {[string match BUF* $master] && $pin_name eq "Y"} {
-          lappend run $inst_name
-          continue
-        }
-      }
-      if {[llength $run] >= $::env(ECO_UNCHAIN)} {
-        foreach inst_name $run { dict set chained $inst_name 1 }
-      }
-      set run {}
-    }
-    set names [dict keys $chained]
-    if {[llength $names]} {
-      remove_buffers {*}$names
-    }
-
-    # The merged nets lose their wires before global routing opens, which
-    # otherwise stops on their old segments (GRT-0703).
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      set name [$net getName]
-      if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 9314 "eco: [llength $names] buffers of chains of $::env(ECO_UNCHAIN) or more removed from failing paths"
   }
 
   remove_fillers
