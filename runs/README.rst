@@ -87,6 +87,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 34   sch_input_group  sign-off        +8.89     0.0        +3.47  0         0       4,742
 34   guadalope_sch    sign-off        +3.37     0.0        +12.0  0         0       3,659 (top)
 35   sch_input_group  sign-off        +8.89     0.0        +3.47  0         0       4,742
+36   sch_input_group  sign-off        +14.66    0.0        +1.83  0         0       4,761
+36   guadalope_sch    sign-off        -19.57    -108.0     +12.0  0         0       4,185 (top)
+37   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -179,6 +182,12 @@ signoff`` on the current grids, with ``signoff``'s figures as for runs 23 to
 SIGNOFF PASS; top failed the clock slew at one pin), and run 35 from an
 empty folder at eight threads (group SIGNOFF PASS, stopped in the top's
 build).
+Runs 36 and 37 (``runs/27-maximal-match-reset-port.rst``) lay out the
+current RTL: run 36 both levels (group from an empty folder, failing one
+slew net; top failing setup at SS), run 37 the group again from run 36's
+route through the ECO stage with design rounds (SIGNOFF PASS). The top's
+row is its sign-off on run 37's group views, and its area is the cell area
+that sign-off reports.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

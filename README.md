@@ -23,64 +23,39 @@ configuration and telemetry block. Run 25 has the same placement.
 
 ## Status
 
-The design is **not signed off**. The specification's limits count every
-macro at its Liberty power, and `signoff` runs the power and drop checks at
-both levels. On the current grids (`runs/26-signoff-liberty-grids.rst`):
+The design is **not signed off**. The RTL now clears an outstanding entry
+only on its own command's acknowledgment, keeps the register handshake
+through a core reset alone, and builds a maximal match in every slot by
+sweeping the request matrix's diagonals in iterations 2 to 8; `reg_rst_n`
+is constrained as an asynchronous reset. Both levels were laid out again on
+it (`runs/27-maximal-match-reset-port.rst`):
 
-- The group has SIGNOFF PASS from `make signoff` in an empty folder at
-  eight threads (run 35, commit `70efb74`): setup +8.89 ps at SS, hold
-  +3.47 ps at FF, drop 0.296% on VDD and 0.286% on VSS against 0.4%, and
-  power 33.23 mW, of which the six register files take 28.26 mW. Run 34 (the
-  same commit at seven threads, from the group's ECO stage) gave the same
-  figures.
-- The top on that group (run 34) passes power and drop (VDD 1.417%,
-  VDD_SW 1.653%, VSS 1.604% against 2.0%), setup (+3.37 ps), hold
-  (+12.00 ps) and the levels check, and gives SIGNOFF FAIL on one clock pin
-  (slew 61.35 ps at TT against 60 ps, `u_mbist.done`, on a leaf that the
-  tree builder stretched 78 um east) and on its record check, whose power
-  figure has been recorded since. Flat timing on both levels of run 34
-  passes in both modes at every corner (setup +3.4 ps at SS, hold +1.4 ps
-  at FF).
-- The ECO rounds' router stopped on `DRT-1231` in runs 30 and 31; the route
-  session now repeats with the named pin's net cleared
-  (`runs/25-eco-access-point.rst`).
+- The group has SIGNOFF PASS (run 37, commit `74a6ffe`): setup +13.89 ps
+  at SS, hold +2.12 ps at FF, power 33.53 mW. Run 36's group, built from
+  an empty folder, had failed slew on one `u_occupancy` net (351 ps at FF
+  against 320 ps), which the group's new design ECO rounds repaired.
+- The top (run 36, built on run 36's group views and judged on run 37's)
+  misses setup at SS by 19.58 ps on 20 endpoints of the matcher's match
+  registers, behind a chain of 13 repair buffers on the slot-boundary
+  enable. Its sign-off gives SIGNOFF FAIL on that item alone, with 29 checks
+  passing: hold +12.02 ps, clocks, crossings, levels, drop 1.668% against
+  2.0%, power 76.14 mW, DRC and LVS.
+- Throughput is 16.00 cells per slot in the testbench's `workload`, and
+  the backlogged state that gave 15.875 before now gives 16 pairs in 320 of
+  320 slots (`fullload`).
 
-No single `make signoff` has yet given MAKE SIGNOFF PASS on these grids, and
-release 1.1 has not been made.
+The project's own checks on runs 36 and 37 pass apart from flat timing,
+which fails on the same 20 endpoints (setup -19.6 ps at SS, hold +5.3 ps
+at FF): the target check (8.6% SLVT, both group blocks at 68.7%), the drop
+check with every macro at the specification's power, and the scan, clamp,
+power-up and BIST simulations of the final netlists. The hand-off package
+was not made again.
 
-Release 1.0 is made from the routed databases of runs 23 and 25, with those
-items open. Its release runs (`signoff run --release`, commit `837893a` for
-the group and `e71a678` for the top) give SIGNOFF FAIL at both levels on
-exactly these items: power and drop at both levels (26 other checks pass
-at the group, 27 at the top) and the top's levels check.
-
-Both levels were built again from the checkout (`runs/19-signoff-runs.rst`).
-The group of run 23 routed with no violation, and its ECO rounds took setup
-at SS from -7.26 ps to +7.62 ps and shift-mode hold at FF from -43.2 ps to
-+0.70 ps (sign-off figures). With the bench's new checks of the dequeue
-fields and of a group reset in mid-traffic, 27 of 30 mutants are caught.
-The top of run 25 routed with no violation on the group's views. Its ECO
-rounds repair slew at FF, setup at SS and hold at FF in both modes, and its
-sign-off reads setup of +6.33 ps and hold of +11.62 ps, with no
-slew miss, every scan input buffered and no VDD to VDD_SW short.
-
-The hand-off package of runs 23 and 25 is made by `make handoff` from
-sign-off runs of commit `3093f9b`, and the top's sign-off on the package's
-views ends exactly as the top's own run, SIGNOFF OPEN with all 34 checks
-alike (`runs/20-handoff.rst`).
-
-`make signoff` has run from an empty build folder, and again after a fix
-of the top's slew repair, with the result given under open items.
-
-The project's own checks stand in where `signoff` cannot judge.
-On both routed levels, flat timing passes in both modes at every corner
-(setup +6.3 ps at SS, hold +2.6 ps at FF), as do the target check, the
-drop check with every macro at the specification's power, and the scan,
-clamp, power-up and BIST simulations of the final netlists.
-
-The RTL was frozen at commit `5785223`, and the one later change (commit
-`8d9df6e`, the matcher's start and free-column registers) answers run 09's
-report lines.
+Release 1.0 stands, made from the routed databases of runs 23 and 25 on the
+earlier RTL, and release 1.1 has not been made. Runs 33 to 35
+(`runs/26-signoff-liberty-grids.rst`) signed the group off on the earlier
+RTL and left the top failing one clock slew pin, which run 36's tree does
+not show.
 
 ## Targets and results
 
@@ -94,17 +69,17 @@ its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | current grids: group +8.89 ps (sign-off, runs 34 and 35), top +3.37 ps (sign-off, run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25), flat +6.3 ps (run 25 on run 23) | 34, 35; 23, 25 | 70efb74; 056741b, 837893a |
-| Hold at FF | 8 ps uncertainty | current grids: group +3.47 ps (sign-off, runs 34 and 35), top +12.00 ps (sign-off, run 34); release 1.0: group +0.70 ps, worst in shift mode (run 23), top +11.62 ps (run 25), flat +2.6 ps | 34, 35; 23, 25 | 70efb74; 056741b, 837893a |
-| Register clock | 10 ns, asynchronous | constrained; crossings pass (sign-off, run 25) | 25 | 3093f9b |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, run 37), top -19.57 ps on 20 endpoints (sign-off, run 36, open); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 36; 34, 35; 23, 25 | 74a6ffe, 00f5a1c; 70efb74; 056741b, 837893a |
+| Hold at FF | 8 ps uncertainty | current RTL: group +2.12 ps (sign-off, run 37), top +12.02 ps (sign-off, run 36), flat +5.3 ps; earlier RTL: group +3.47 ps (runs 34 and 35), top +12.00 ps (run 34); release 1.0: group +0.70 ps (run 23), top +11.62 ps (run 25) | 37, 36; 34, 35; 23, 25 | 74a6ffe, 00f5a1c; 70efb74; 056741b, 837893a |
+| Register clock | 10 ns, asynchronous | constrained, `reg_rst_n` as an asynchronous reset; crossings pass at both levels (sign-off, runs 36 and 37) | 36, 37 | 00f5a1c |
 | Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; port skew at SS 23.3 ps in the group (run 23), 12.5 ps in the top (run 25), against 58.8 ps (sign-off) | 23, 25 | 3093f9b |
-| Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot | testbench `workload` | CI |
+| Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot (`workload`); 16 pairs in 320 of 320 slots with every queue backlogged (`fullload`) | testbench | CI |
 | Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; goal passes (sign-off, run 25) | 25 | 837893a |
 | Utilization | 50% | 50.2% over the L, group block 68.4%, band 34.3%, east column 28.1% (target check, routed run 25) | 25 | 837893a |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal net above M6 in the group or above M7 in the top; M8 and M9 carry only the top's supplies (target check, routed runs 23 and 25) | 23, 25 | 837893a |
 | SLVT share | at most 35% of cells | 9.2% over both levels, 29.9% of the top's cells, 0.4% of the group's (target check, routed run 25) | 25 | 837893a |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off at the macros' Liberty power on the current grids: group 0.286% VSS, 0.296% VDD (runs 34 and 35); top 1.417% VDD, 1.653% VDD_SW, 1.604% VSS (run 34); own check at the specification's macro power on the earlier grids: group 0.244% VSS (run 23), top 1.009% VSS (run 25) | 34, 35 | 70efb74 |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off at the macros' Liberty power: group 0.297% (run 37), top 1.668% (run 36); earlier RTL: top 1.653% VDD_SW (run 34) | 37, 36; 34 | 74a6ffe, 00f5a1c; 70efb74 |
 | DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
 | Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
@@ -175,19 +150,39 @@ to a cache folder.
 
 ## Open items
 
-- The top's clock slew at one pin (run 34): the register tree's leaf
-  `clknet_leaf_47_core_clk_regs` drives four `u_credit_meter` flip-flops at
-  x = 37 to 43 um and `u_mbist.done` at x = 136.6 um, and reads 61.35 ps at
-  TT against 60 ps. Not yet repaired; the top's sign-off fails on it.
-- The ECO rounds' router stops on `DRT-1231` at the SE pin of
-  `u_occupancy/ge1[245]` in the group's first round on the current grid, in
-  any new router session on the routed database. The cause inside the
-  router is not known; the route session's repeat with that pin's net
-  cleared routes it (runs 32 to 35).
-- Group mutants 27 of 30. Survivors 11 and 18 change `grp_avail3` only in
-  the cycle after a group reset's first edge and keep the availability bits
-  ordered, and survivor 20 adds head reads whose data the next read
-  overwrites, so no port of the top shows them.
+- Top setup at SS: -19.57 ps on 20 endpoints of `u_matcher`'s match
+  registers (run 36). The path runs from `u_slot_timer.slot_last` through
+  the enable gate and then 13 repair buffers in a row, which setup repair
+  cannot shorten; a trial round that removed the chain left the net
+  unbuffered (-1,167 ps) and was taken out. A copy of `slot_last`
+  registered inside the matcher, or the enable buffered as a tree, needs a
+  new top layout.
+- Run 36's top was routed and repaired on run 36's group views and judged
+  on run 37's (same LEF, Liberty views slightly different), with its final
+  stage redone by its recipe on the new views. A build from the checkout
+  routes the top on run 37's views from the clock tree on; it was not run,
+  and no single `make signoff` has run on the current RTL.
+- A host that holds `reg_req` high across a core reset after `reg_ack` has
+  risen has its access made again, because the reset ends the acknowledged
+  access and a request still high is taken as a new one (*Guadalope-SCH
+  Interface*, section 6.2). A host that lowers `reg_req` at the first edge
+  at which it sees `reg_ack` never meets it.
+- Top mutants: survivors 1, 24, 104 and 108 of the current mutant run.
+  Survivor 104 (the reset value of `grant_upper`) and survivor 24 (the reset
+  value of one `last_out_input` entry) cannot be seen at the ports: the
+  first is read only in cycle 0 of slot 0 after a core reset, when every
+  request is 0, and the second only while `xbar_valid` is 0. Survivor 1
+  (`held_slot[14]` of input 12) changes the aged flag only for a stamp with
+  bit 14 set, which needs 16,384 slots after a reset, too long for the
+  bench's runs. Survivor 108 (`u_core_ready_sync`'s first stage without its
+  clear) changes only the time of `reg_ack` after a core reset with no
+  rising `reg_clk` edge inside it, which no test checks.
+- Group mutants: survivors 11 and 18 change `grp_avail3` only in the cycle
+  after a group reset's first edge and keep the availability bits ordered,
+  so no port of the top shows them.
+- The ECO rounds' router can stop on `DRT-1231` (a pin without access
+  point) in any new session on a routed database; the route session's
+  repeat with that pin's net cleared routes it (runs 32 to 37).
 - Power-on from random starts with `test_mode` low, as on the board: the
   runs whose reset pins fall in the deposit's own time step stop in 5 of 30
   starts, and 2 of 30 with the pins falling at 0.25 ns
@@ -196,14 +191,8 @@ to a cache folder.
   starts low where `CTRL.hi_reset` starts at 1. With every clear held high
   from time zero and released before the first clock edge, as silicon's
   level-acting clear behaves, all 30 pass (`make powerup-random`,
-  `runs/22-powerup-random.rst`).
-- The design is about 97,000 placed cells against the specification's first
+  `runs/22-powerup-random.rst`). This was not run again on the current RTL.
+- The design is about 98,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- `make signoff` from an empty build folder on the current grids: run 33
-  (commit `51e0358`) failed the group's shift-mode hold by 0.91 ps, which
-  the shift round's higher margin fixed; run 35 (commit `70efb74`, eight
-  threads) built and signed off the group in 2 h 21 min and was stopped in
-  the top's build, since the top's power figure was not yet recorded in
-  `runs/signoff.csv` when it started (`runs/26-signoff-liberty-grids.rst`).
-  A single invocation that passes every step has not been run on these
-  grids.
+- The layout pictures under `runs/` show runs 20 and 25; none was made of
+  runs 36 and 37.
