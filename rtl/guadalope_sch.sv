@@ -301,6 +301,7 @@ module guadalope_sch
     .rst_n            (core_rst),
     .slot_first       (slot_first),
     .slot_last        (slot_last),
+    .cycle_next       (top_cycle_next),
     .slot_low         (slot[3:0]),
     .avail1           ({hi_avail1, lo_avail1}),
     .avail2           ({hi_avail2, lo_avail2}),

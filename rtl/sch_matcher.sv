@@ -9,6 +9,7 @@ module sch_matcher
   input  logic                   rst_n,
   input  logic                   slot_first,
   input  logic                   slot_last,
+  input  logic [2:0]             cycle_next,
   input  logic [3:0]             slot_low,
   input  logic [PORTS*PORTS-1:0] avail1,
   input  logic [PORTS*PORTS-1:0] avail2,
@@ -89,6 +90,27 @@ module sch_matcher
   endfunction
 
   // ----------------------------------------------------------------------------
+  // Slot boundary enables
+  // ----------------------------------------------------------------------------
+
+  // Every port index has its own copy of slot_last, decoded from the slot
+  // timer's lead cycle count, and the registers loaded at the slot boundary
+  // take the copy of their row, column or bit. One enable would reach 1,329
+  // registers; a copy reaches 83 or 84, so its buffer tree stays short.
+  // The keep attribute stops synthesis from merging the equal copies.
+  logic [PORTS-1:0] slot_end;
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_slot_end
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        slot_end[k] <= 1'b0;
+      end else begin
+        slot_end[k] <= (cycle_next == 3'(SLOT_CYCLES - 1));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Slot request state, loaded at the slot boundary
   // ----------------------------------------------------------------------------
 
@@ -99,13 +121,22 @@ module sch_matcher
   logic                   hi_enable_slot;
 
   always_ff @(posedge core_clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (!rst_n) begin
+        depth_high[PORTS*i +: PORTS] <= '0;
+        depth_low[PORTS*i +: PORTS]  <= '0;
+      end else if (slot_end[i]) begin
+        depth_high[PORTS*i +: PORTS] <= avail2[PORTS*i +: PORTS];
+        depth_low[PORTS*i +: PORTS]  <= (avail1[PORTS*i +: PORTS] & ~avail2[PORTS*i +: PORTS])
+                                      | avail3[PORTS*i +: PORTS];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      depth_high     <= '0;
-      depth_low      <= '0;
       hi_enable_slot <= 1'b0;
-    end else if (slot_last) begin
-      depth_high     <= avail2;
-      depth_low      <= (avail1 & ~avail2) | avail3;
+    end else if (slot_end[0]) begin
       hi_enable_slot <= hi_enable;
     end
   end
@@ -186,7 +217,7 @@ module sch_matcher
     for (int j = 0; j < PORTS; j++) begin
       if (!rst_n) begin
         grant_upper[j] <= from_start(4'(j));
-      end else if (slot_last) begin
+      end else if (slot_end[j]) begin
         grant_upper[j] <= from_start(grant_pointer[j]);
       end
     end
@@ -196,15 +227,17 @@ module sch_matcher
   // free sets, loaded with the slot and cleared after cycle 0. This keeps them
   // out of the loop and idle in cycles 1 to 7 without a gate.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      row_first    <= PORTS'((1 << GROUP_PORTS) - 1);
-      column_first <= '1;
-    end else if (slot_last) begin
-      row_first    <= enabled_next;
-      column_first <= ~xbar_bp;
-    end else begin
-      row_first    <= '0;
-      column_first <= '0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (!rst_n) begin
+        row_first[k]    <= (k < GROUP_PORTS);
+        column_first[k] <= 1'b1;
+      end else if (slot_end[k]) begin
+        row_first[k]    <= enabled_next[k];
+        column_first[k] <= ~xbar_bp[k];
+      end else begin
+        row_first[k]    <= 1'b0;
+        column_first[k] <= 1'b0;
+      end
     end
   end
 
@@ -274,23 +307,33 @@ module sch_matcher
   // in cycle 0, which keeps the sweep out of iteration 1 without a gate.
   assign diagonal_last = (|diagonal_third) ? diagonal_third : diagonal_second;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      diagonal_first  <= '0;
-      diagonal_second <= '0;
-      diagonal_third  <= '0;
-    end else if (slot_last) begin
-      diagonal_first  <= '0;
-      diagonal_second <= '0;
-      diagonal_third  <= '0;
-    end else if (slot_first) begin
-      diagonal_first  <= PORTS'(1) << slot_low;
-      diagonal_second <= rotate_up(PORTS'(1) << slot_low, 1);
-      diagonal_third  <= rotate_up(PORTS'(1) << slot_low, 2);
+  logic [PORTS-1:0] diagonal_first_next;
+  logic [PORTS-1:0] diagonal_second_next;
+  logic [PORTS-1:0] diagonal_third_next;
+
+  always_comb begin
+    if (slot_first) begin
+      diagonal_first_next  = PORTS'(1) << slot_low;
+      diagonal_second_next = rotate_up(PORTS'(1) << slot_low, 1);
+      diagonal_third_next  = rotate_up(PORTS'(1) << slot_low, 2);
     end else begin
-      diagonal_first  <= rotate_up(diagonal_last, 1);
-      diagonal_second <= rotate_up(diagonal_last, 2);
-      diagonal_third  <= second ? rotate_up(diagonal_last, 3) : '0;
+      diagonal_first_next  = rotate_up(diagonal_last, 1);
+      diagonal_second_next = rotate_up(diagonal_last, 2);
+      diagonal_third_next  = second ? rotate_up(diagonal_last, 3) : '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      if (!rst_n || slot_end[k]) begin
+        diagonal_first[k]  <= 1'b0;
+        diagonal_second[k] <= 1'b0;
+        diagonal_third[k]  <= 1'b0;
+      end else begin
+        diagonal_first[k]  <= diagonal_first_next[k];
+        diagonal_second[k] <= diagonal_second_next[k];
+        diagonal_third[k]  <= diagonal_third_next[k];
+      end
     end
   end
 
@@ -366,20 +409,22 @@ module sch_matcher
   // outputs as free columns with the sampled backpressure applied, which takes
   // a gate off each end of the loop.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      row_free    <= PORTS'((1 << GROUP_PORTS) - 1);
-      busy_out    <= '0;
-      column_free <= '1;
-      output_stop <= '0;
-    end else if (slot_last) begin
-      row_free    <= enabled_next;
-      busy_out    <= '0;
-      column_free <= ~xbar_bp;
-      output_stop <= xbar_bp;
-    end else begin
-      row_free    <= rows_third & ~joined_in;
-      busy_out    <= busy_out | joined_out | swept_out;
-      column_free <= columns_third & ~joined_out;
+    for (int k = 0; k < PORTS; k++) begin
+      if (!rst_n) begin
+        row_free[k]    <= (k < GROUP_PORTS);
+        busy_out[k]    <= 1'b0;
+        column_free[k] <= 1'b1;
+        output_stop[k] <= 1'b0;
+      end else if (slot_end[k]) begin
+        row_free[k]    <= enabled_next[k];
+        busy_out[k]    <= 1'b0;
+        column_free[k] <= ~xbar_bp[k];
+        output_stop[k] <= xbar_bp[k];
+      end else begin
+        row_free[k]    <= rows_third[k] & ~joined_in[k];
+        busy_out[k]    <= busy_out[k] | joined_out[k] | swept_out[k];
+        column_free[k] <= columns_third[k] & ~joined_out[k];
+      end
     end
   end
 
@@ -413,7 +458,7 @@ module sch_matcher
         last_in_output[p] <= '0;
         last_out_valid[p] <= 1'b0;
         last_out_input[p] <= '0;
-      end else if (slot_last) begin
+      end else if (slot_end[p]) begin
         last_pair[p]      <= swept_row[p] | ({PORTS{busy_in[p]}} & (PORTS'(1) << work_in_output[p]));
         last_in_valid[p]  <= busy_in[p] | swept_in[p];
         last_in_output[p] <= row_free[p] ? swept_output[p] : work_in_output[p];
@@ -473,6 +518,7 @@ module sch_matcher
 
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
+      assert (slot_end == {PORTS{slot_last}});
       for (int p = 0; p < PORTS; p++) begin
         assert ((grant[p] & (grant[p] - 1'b1)) == '0);
         assert ((accept[p] & (accept[p] - 1'b1)) == '0);
