@@ -156,7 +156,11 @@ to a cache folder.
   cannot shorten; a trial round that removed the chain left the net
   unbuffered (-1,167 ps) and was taken out. A copy of `slot_last`
   registered inside the matcher, or the enable buffered as a tree, needs a
-  new top layout.
+  new top layout. The RTL now registers the enable inside the matcher as
+  one copy per port from the cycle counter's next value (at most 84 loads
+  a copy), with an invariant that every copy equals `slot_last`; runs 36
+  and 37 were made before that change, and no layout of it has been judged
+  yet.
 - Run 36's top was routed and repaired on run 36's group views and judged
   on run 37's (same LEF, Liberty views slightly different), with its final
   stage redone by its recipe on the new views. A build from the checkout
