@@ -5,6 +5,13 @@
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
+# Steps run one at a time unless SIGNOFF_JOBS is raised: at 2 the group's
+# sign-off runs beside the top's build, and the top's sign-off beside the
+# own checks. SIGNOFF_CORES, when set, is each sign-off run's core count.
+SIGNOFF_JOBS  ?= 1
+SIGNOFF_CORES ?=
+signoff_cores = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 # The top is built on the routed group's views from the clock tree on; its
 # floorplan and placement read only the abstract, which is the same.
 SIGNOFF_TOP_VIEWS := $(abspath $(VIEWS_FINAL_DIR))
@@ -22,11 +29,11 @@ signoff-top-build: signoff-group-build
 # Each level's run judges both modes. The top's run reads the group's run
 # under build/signoff for its levels check, so the group runs first.
 signoff-group-run: signoff-group-build
-	$(call ci_step,group-signoff,signoff run signoff/sch_input_group.toml \
+	$(call ci_step,group-signoff,signoff run signoff/sch_input_group.toml $(signoff_cores) \
 	  --out $(SIGNOFF_OUT)/sch_input_group && $(call signoff_verdict,$(SIGNOFF_LOGS)/group-signoff.log,PASS))
 
 signoff-top-run: signoff-top-build signoff-group-run
-	$(call ci_step,top-signoff,signoff run signoff/guadalope_sch.toml -D views=$(VIEWS_FINAL_DIR) \
+	$(call ci_step,top-signoff,signoff run signoff/guadalope_sch.toml $(signoff_cores) -D views=$(VIEWS_FINAL_DIR) \
 	  --out $(SIGNOFF_OUT)/guadalope_sch && $(call signoff_verdict,$(SIGNOFF_LOGS)/top-signoff.log,PASS))
 
 # The hand-off package is made from the signed-off databases, the top's
@@ -49,7 +56,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j1 CI_KEEP_GOING=1 CI_LOGS=$(SIGNOFF_LOGS) \
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j$(SIGNOFF_JOBS) CI_KEEP_GOING=1 CI_LOGS=$(SIGNOFF_LOGS) \
 	  signoff-group-run signoff-top-run signoff-handoff signoff-scripts || status=1; \
 	echo; printf '%-18s %-8s %8s\n' step verdict seconds; \
 	for step in group-build top-build group-signoff top-signoff handoff flat-timing ir-drop targets \

@@ -109,7 +109,10 @@ check reports them as not judged.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff`
 on each and then the project's own checks, and prints one line a step. It
-takes several hours, most of them in detailed routing. The main targets are
+takes several hours, most of them in detailed routing. `SIGNOFF_JOBS=2`
+runs the group's sign-off beside the top's build and the top's sign-off
+beside the own checks; `SIGNOFF_CORES=N` sets each sign-off run's cores.
+The main targets are
 given in the following table.
 
 | Target | Result |
