@@ -174,14 +174,14 @@ to a cache folder.
   access and a request still high is taken as a new one (*Guadalope-SCH
   Interface*, section 6.2). A host that lowers `reg_req` at the first edge
   at which it sees `reg_ack` never meets it.
-- Top mutants: survivors 1, 24, 104 and 108 of the current mutant run.
-  Survivor 104 (the reset value of `grant_upper`) and survivor 24 (the reset
+- Top mutants: survivors 1, 23, 105 and 109 of the mutant run on commit
+  `905641b`. Survivor 105 (the reset value of `grant_upper`) and survivor 23 (the reset
   value of one `last_out_input` entry) cannot be seen at the ports: the
   first is read only in cycle 0 of slot 0 after a core reset, when every
   request is 0, and the second only while `xbar_valid` is 0. Survivor 1
   (`held_slot[14]` of input 12) changes the aged flag only for a stamp with
   bit 14 set, which needs 16,384 slots after a reset, too long for the
-  bench's runs. Survivor 108 (`u_core_ready_sync`'s first stage without its
+  bench's runs. Survivor 109 (`u_core_ready_sync`'s first stage without its
   clear) changes only the time of `reg_ack` after a core reset with no
   rising `reg_clk` edge inside it, which no test checks.
 - Group mutants: survivors 11 and 18 change `grp_avail3` only in the cycle
