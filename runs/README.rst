@@ -90,6 +90,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 36   sch_input_group  sign-off        +14.66    0.0        +1.83  0         0       4,761
 36   guadalope_sch    sign-off        -19.57    -108.0     +12.0  0         0       4,185 (top)
 37   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
+38   sch_input_group  ECO             +14.68    0.0        +3.47  \-        0       \-
+38   guadalope_sch    global route    -8.3      -159.8     +6.0   0         \-      \-
+38a  guadalope_sch    ECO             -4.15     -33.5      +9.83  \-        0       \-
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -188,6 +191,13 @@ slew net; top failing setup at SS), run 37 the group again from run 36's
 route through the ECO stage with design rounds (SIGNOFF PASS). The top's
 row is its sign-off on run 37's group views, and its area is the cell area
 that sign-off reports.
+Run 38 (``runs/28-slot-enable-copies.rst``) lays out both levels on the
+matcher's per-port slot enables: the group from an empty folder (its row
+is the ECO rounds' own timing after the setup round), the top through
+detailed routing on the group's global-route views (its row is the flow's
+timing at global routing). Run 38a takes that routed top through the ECO
+rounds on the same views in a folder of its own; its row is the setup
+round's own timing and an estimate.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

@@ -23,33 +23,36 @@ configuration and telemetry block. Run 25 has the same placement.
 
 ## Status
 
-The design is **not signed off**. The RTL now clears an outstanding entry
-only on its own command's acknowledgment, keeps the register handshake
-through a core reset alone, and builds a maximal match in every slot by
-sweeping the request matrix's diagonals in iterations 2 to 8; `reg_rst_n`
-is constrained as an asynchronous reset. Both levels were laid out again on
-it (`runs/27-maximal-match-reset-port.rst`):
+The design is **not signed off**. The RTL clears an outstanding entry only
+on its own command's acknowledgment, keeps the register handshake through
+a core reset alone, builds a maximal match in every slot by sweeping the
+request matrix's diagonals in iterations 2 to 8, and registers the
+matcher's slot-boundary enable as one copy per port; `reg_rst_n` is
+constrained as an asynchronous reset.
 
 - The group has SIGNOFF PASS (run 37, commit `74a6ffe`): setup +13.89 ps
-  at SS, hold +2.12 ps at FF, power 33.53 mW. Run 36's group, built from
-  an empty folder, had failed slew on one `u_occupancy` net (351 ps at FF
-  against 320 ps), which the group's new design ECO rounds repaired.
-- The top (run 36, built on run 36's group views and judged on run 37's)
-  misses setup at SS by 19.58 ps on 20 endpoints of the matcher's match
-  registers, behind a chain of 13 repair buffers on the slot-boundary
-  enable. Its sign-off gives SIGNOFF FAIL on that item alone, with 29 checks
-  passing: hold +12.02 ps, clocks, crossings, levels, drop 1.668% against
-  2.0%, power 76.14 mW, DRC and LVS.
+  at SS, hold +2.12 ps at FF, power 33.53 mW
+  (`runs/27-maximal-match-reset-port.rst`). The group's RTL has not changed
+  since. Run 38 builds it again from an empty folder; after its setup round
+  the ECO's own timing reads +14.68 ps at SS and hold +3.47 ps at FF.
+- The top of run 36, made before the per-port enables, misses setup at SS
+  by 19.57 ps on 20 match registers behind a chain of 13 repair buffers on
+  the single slot-boundary enable (SIGNOFF FAIL on that item alone, 29
+  checks passing). Run 38's top on the per-port enables
+  (`runs/28-slot-enable-copies.rst`) shows no path through the enable
+  among its worst; built on the group's global-route views and repaired
+  in a trial ECO (run 38a), it reads setup -4.15 ps at SS on paths from
+  the register port's address into the credit meter, and hold +9.83 ps
+  at FF. Its sign-off on the group's final views has not been made.
 - Throughput is 16.00 cells per slot in the testbench's `workload`, and
-  the backlogged state that gave 15.875 before now gives 16 pairs in 320 of
-  320 slots (`fullload`).
+  every queue backlogged gives 16 pairs in 320 of 320 slots (`fullload`).
 
 The project's own checks on runs 36 and 37 pass apart from flat timing,
-which fails on the same 20 endpoints (setup -19.6 ps at SS, hold +5.3 ps
+which fails on run 36's 20 endpoints (setup -19.6 ps at SS, hold +5.3 ps
 at FF): the target check (8.6% SLVT, both group blocks at 68.7%), the drop
 check with every macro at the specification's power, and the scan, clamp,
-power-up and BIST simulations of the final netlists. The hand-off package
-was not made again.
+power-up and BIST simulations of the final netlists. They have not run on
+run 38. The hand-off package was not made again.
 
 Release 1.0 stands, made from the routed databases of runs 23 and 25 on the
 earlier RTL, and release 1.1 has not been made. Runs 33 to 35
@@ -69,7 +72,7 @@ its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, run 37), top -19.57 ps on 20 endpoints (sign-off, run 36, open); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 36; 34, 35; 23, 25 | 74a6ffe, 00f5a1c; 70efb74; 056741b, 837893a |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, run 37), top -19.57 ps on 20 endpoints (sign-off, run 36, open), top on the per-port enables -4.15 ps (trial ECO on global-route views, run 38a, estimate); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 36, 38a; 34, 35; 23, 25 | 74a6ffe, 00f5a1c, 905641b; 70efb74; 056741b, 837893a |
 | Hold at FF | 8 ps uncertainty | current RTL: group +2.12 ps (sign-off, run 37), top +12.02 ps (sign-off, run 36), flat +5.3 ps; earlier RTL: group +3.47 ps (runs 34 and 35), top +12.00 ps (run 34); release 1.0: group +0.70 ps (run 23), top +11.62 ps (run 25) | 37, 36; 34, 35; 23, 25 | 74a6ffe, 00f5a1c; 70efb74; 056741b, 837893a |
 | Register clock | 10 ns, asynchronous | constrained, `reg_rst_n` as an asynchronous reset; crossings pass at both levels (sign-off, runs 36 and 37) | 36, 37 | 00f5a1c |
 | Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
@@ -83,7 +86,7 @@ its typical-only timing view and are estimates.
 | DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
 | Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
-| Mutants | 85% of 30, 70% of 20 in control logic | group 90% and 90% (27 and 18), top passes (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
+| Mutants | 85% of 30, 70% of 20 in control logic | group 90% and 90% (27 and 18), top passes (sign-off, runs 23 and 25); top 93.3% and 90% (28 and 18) on the current RTL (landing check) | 23, 25; CI | 056741b, 837893a; 905641b |
 | Gate simulation | every run on both netlists | group 24 of 24 (run 23), top 24 of 24 (run 25) | 23, 25 | 056741b, 837893a |
 | Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the final netlists of runs 23 and 25 | 23, 25 | 837893a |
 
@@ -153,22 +156,18 @@ to a cache folder.
 
 ## Open items
 
-- Top setup at SS: -19.57 ps on 20 endpoints of `u_matcher`'s match
-  registers (run 36). The path runs from `u_slot_timer.slot_last` through
-  the enable gate and then 13 repair buffers in a row, which setup repair
-  cannot shorten; a trial round that removed the chain left the net
-  unbuffered (-1,167 ps) and was taken out. A copy of `slot_last`
-  registered inside the matcher, or the enable buffered as a tree, needs a
-  new top layout. The RTL now registers the enable inside the matcher as
-  one copy per port from the cycle counter's next value (at most 84 loads
-  a copy), with an invariant that every copy equals `slot_last`; runs 36
-  and 37 were made before that change, and no layout of it has been judged
-  yet.
-- Run 36's top was routed and repaired on run 36's group views and judged
-  on run 37's (same LEF, Liberty views slightly different), with its final
-  stage redone by its recipe on the new views. A build from the checkout
-  routes the top on run 37's views from the clock tree on; it was not run,
-  and no single `make signoff` has run on the current RTL.
+- Top setup at SS: run 36 missed by 19.57 ps on 20 match registers
+  behind a chain of 13 repair buffers on the single slot-boundary enable.
+  The RTL now registers that enable as one copy per port (at most 84 loads
+  a copy). Run 38's top has no path through it among its worst, but its
+  trial ECO on the group's global-route views (run 38a) leaves -4.15 ps at
+  SS on paths from `u_reg_port.access_addr` through the credit meter's
+  bucket update, with the capture clock 36 ps earlier than the launch. The
+  top has not been signed off on the per-port enables.
+- No single `make signoff` has finished on the current RTL. Run 38's
+  `make signoff` (with `SIGNOFF_JOBS=2` and the top built on the group's
+  global-route views) was still in the group's ECO stage when its record
+  was written.
 - A host that holds `reg_req` high across a core reset after `reg_ack` has
   risen has its access made again, because the reset ends the acknowledged
   access and a request still high is taken as a new one (*Guadalope-SCH
@@ -202,4 +201,4 @@ to a cache folder.
 - The design is about 98,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
 - The layout pictures under `runs/` show runs 20 and 25; none was made of
-  runs 36 and 37.
+  runs 36 to 38.
