@@ -46,6 +46,10 @@ hold, FF    +3.47 ps                               nothing to repair
 shift hold  -33.08 ps in mode ``shift``                50 hold buffers; +4.25 ps
 ==========  =====================================  =========================
 
+``runs/sch_input_group_route_38.png`` shows the group's final GDS of run 38
+on M3 to M5 (``flow/lib/gds_picture.py``), with the memories along the
+north edge.
+
 3 Top, on the group's global-route views
 ========================================
 

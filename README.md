@@ -200,5 +200,6 @@ to a cache folder.
   `runs/22-powerup-random.rst`). This was not run again on the current RTL.
 - The design is about 98,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
-- The layout pictures under `runs/` show runs 20 and 25; none was made of
-  runs 36 to 38.
+- The layout pictures under `runs/` show runs 20 and 25, and the routed
+  group of run 38 (`runs/sch_input_group_route_38.png`); none was made of
+  runs 36 and 37 or of run 38's top.
