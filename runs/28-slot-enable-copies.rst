@@ -46,6 +46,19 @@ hold, FF    +3.47 ps                               nothing to repair
 shift hold  -33.08 ps in mode ``shift``                50 hold buffers; +4.25 ps
 ==========  =====================================  =========================
 
+``make signoff`` (commit ``6cf3e2c``, ``SIGNOFF_JOBS=2``) then ran the
+group's sign-off on this layout beside the top's build (2,179 s)::
+
+   PASS  slack        45 of 45 items passed, 653 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sch_input_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal run 37's to the last digit: setup +13.89 ps at SS, hold
++2.12 ps at FF in mode ``shift``, cell area 4,762.9 um2, power 33.53 mW,
+drop 0.297%. Run 36 was built from an empty folder at eight threads and run
+37 added the design rounds to its ECO stage, so the same build from the
+checkout repeats them.
+
 ``runs/sch_input_group_route_38.png`` shows the group's final GDS of run 38
 on M3 to M5 (``flow/lib/gds_picture.py``), with the memories along the
 north edge.
@@ -95,16 +108,22 @@ setup round's first repair session stopped on ``RSZ-0074`` at the net
 ``access_addr[6]``, and the next session, which enters with that net's
 wires cleared, finished.
 
+In ``make signoff`` the top's ECO rounds then ran on the group's final
+views. Before the setup round its own timing read setup -77.71 ps at SS
+and hold +9.36 ps at FF, against -38.19 ps in run 38a on the global-route
+views; the setup round had not ended when the session closed.
+
 4 Not run or open
 =================
 
-* The group's final stage and final views, and the top's
-  ECO rounds and final stage on those views, were still running in
-  ``make signoff`` (``SIGNOFF_JOBS=2``, ``TOP_BUILD_VIEWS`` on the
-  global-route views) when this record was written; no ``signoff`` verdict
-  of run 38 is recorded.
+* The top's ECO rounds and final stage on the group's final views were
+  still running in ``make signoff`` (``SIGNOFF_JOBS=2``,
+  ``TOP_BUILD_VIEWS`` on the global-route views) when this record was
+  written, so the top has no ``signoff`` verdict in run 38, and the own
+  checks and hand-off package did not run.
 * Run 38a's setup figure is on the group's global-route views and is an
-  estimate of the top; the top's setup on the final views is not known.
+  estimate of the top. On the final views the top read 39.5 ps worse
+  before its setup round, so the final result may be further from zero.
 * The paths left after run 38a's setup round, from the register port's
   address into the credit meter's bucket update, need a fix of their own
   if the final views read the same.

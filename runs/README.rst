@@ -90,7 +90,7 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 36   sch_input_group  sign-off        +14.66    0.0        +1.83  0         0       4,761
 36   guadalope_sch    sign-off        -19.57    -108.0     +12.0  0         0       4,185 (top)
 37   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
-38   sch_input_group  ECO             +14.68    0.0        +3.47  \-        0       \-
+38   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
 38   guadalope_sch    global route    -8.3      -159.8     +6.0   0         \-      \-
 38a  guadalope_sch    ECO             -4.15     -33.5      +9.83  \-        0       \-
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
@@ -193,7 +193,7 @@ row is its sign-off on run 37's group views, and its area is the cell area
 that sign-off reports.
 Run 38 (``runs/28-slot-enable-copies.rst``) lays out both levels on the
 matcher's per-port slot enables: the group from an empty folder (its row
-is the ECO rounds' own timing after the setup round), the top through
+is its sign-off), the top through
 detailed routing on the group's global-route views (its row is the flow's
 timing at global routing). Run 38a takes that routed top through the ECO
 rounds on the same views in a folder of its own; its row is the setup

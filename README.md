@@ -33,8 +33,8 @@ constrained as an asynchronous reset.
 - The group has SIGNOFF PASS (run 37, commit `74a6ffe`): setup +13.89 ps
   at SS, hold +2.12 ps at FF, power 33.53 mW
   (`runs/27-maximal-match-reset-port.rst`). The group's RTL has not changed
-  since. Run 38 builds it again from an empty folder; after its setup round
-  the ECO's own timing reads +14.68 ps at SS and hold +3.47 ps at FF.
+  since. Run 38's `make signoff` built it again from an empty folder and
+  gave SIGNOFF PASS with the same figures to the last digit.
 - The top of run 36, made before the per-port enables, misses setup at SS
   by 19.57 ps on 20 match registers behind a chain of 13 repair buffers on
   the single slot-boundary enable (SIGNOFF FAIL on that item alone, 29
@@ -43,7 +43,9 @@ constrained as an asynchronous reset.
   among its worst; built on the group's global-route views and repaired
   in a trial ECO (run 38a), it reads setup -4.15 ps at SS on paths from
   the register port's address into the credit meter, and hold +9.83 ps
-  at FF. Its sign-off on the group's final views has not been made.
+  at FF. On the group's final views its ECO read -77.71 ps before the
+  setup round (-38.19 ps in run 38a); that round and the top's sign-off
+  had not ended when the session closed.
 - Throughput is 16.00 cells per slot in the testbench's `workload`, and
   every queue backlogged gives 16 pairs in 320 of 320 slots (`fullload`).
 
@@ -72,7 +74,7 @@ its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, run 37), top -19.57 ps on 20 endpoints (sign-off, run 36, open), top on the per-port enables -4.15 ps (trial ECO on global-route views, run 38a, estimate); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 36, 38a; 34, 35; 23, 25 | 74a6ffe, 00f5a1c, 905641b; 70efb74; 056741b, 837893a |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, runs 37 and 38), top -19.57 ps on 20 endpoints (sign-off, run 36, open), top on the per-port enables -4.15 ps (trial ECO on global-route views, run 38a, estimate); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 36, 38a; 34, 35; 23, 25 | 74a6ffe, 00f5a1c, 905641b; 70efb74; 056741b, 837893a |
 | Hold at FF | 8 ps uncertainty | current RTL: group +2.12 ps (sign-off, run 37), top +12.02 ps (sign-off, run 36), flat +5.3 ps; earlier RTL: group +3.47 ps (runs 34 and 35), top +12.00 ps (run 34); release 1.0: group +0.70 ps (run 23), top +11.62 ps (run 25) | 37, 36; 34, 35; 23, 25 | 74a6ffe, 00f5a1c; 70efb74; 056741b, 837893a |
 | Register clock | 10 ns, asynchronous | constrained, `reg_rst_n` as an asynchronous reset; crossings pass at both levels (sign-off, runs 36 and 37) | 36, 37 | 00f5a1c |
 | Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
@@ -166,8 +168,8 @@ to a cache folder.
   top has not been signed off on the per-port enables.
 - No single `make signoff` has finished on the current RTL. Run 38's
   `make signoff` (with `SIGNOFF_JOBS=2` and the top built on the group's
-  global-route views) was still in the group's ECO stage when its record
-  was written.
+  global-route views) gave the group SIGNOFF PASS and was still in the
+  top's ECO rounds when its record was written.
 - A host that holds `reg_req` high across a core reset after `reg_ack` has
   risen has its access made again, because the reset ends the acknowledged
   access and a request still high is taken as a new one (*Guadalope-SCH
