@@ -60,13 +60,24 @@ module sch_credit_meter
   // ----------------------------------------------------------------------------
 
   // Refill owns the read in cycles 1 to 5, register reads take it in cycle 7.
+  // The select is registered alongside fill_valid: the refill's bucket when
+  // fill_valid is 1, else the register port's address of the cycle before,
+  // which the register block holds unchanged for at least a cycle before
+  // it reads the level (an invariant in sch_csr).
   logic [3:0]             select_output;
   logic [2:0]             select_class;
   logic [CREDIT_BITS-1:0] level;
   logic [CREDIT_BITS-1:0] refilled;
 
-  assign select_output = fill_valid ? fill_output : read_output;
-  assign select_class  = fill_valid ? fill_class : read_class;
+  always_ff @(posedge core_clk) begin
+    if (rst_n && refill_valid) begin
+      select_output <= refill_output;
+      select_class  <= refill_class;
+    end else begin
+      select_output <= read_output;
+      select_class  <= read_class;
+    end
+  end
 
   always_comb begin
     level = '0;
@@ -181,6 +192,7 @@ module sch_credit_meter
     if (rst_n) begin
       assert (!(fill_valid && (cycle == 3'd0 || cycle >= 3'd6)));
       assert (!(fill_valid && fill_class >= 3'(CREDIT_CLASSES)));
+      assert (!fill_valid || (select_output == fill_output && select_class == fill_class));
       for (int i = 0; i < PORTS; i++) begin
         assert (!(choice_valid[i] && choice_credit[i] && choice_class[3*i +: 3] >= 3'(CREDIT_CLASSES)));
       end

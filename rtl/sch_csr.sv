@@ -200,4 +200,20 @@ module sch_csr
     end
   end
 
+  // Invariants
+  // The credit meter registers its read select from credit_output and
+  // credit_class, so the address is unchanged for a cycle before a credit
+  // level is taken. The copy feeds the assertion alone.
+  logic [11:0] access_addr_before;
+
+  always_ff @(posedge core_clk) begin
+    access_addr_before <= access_addr;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!(state == WAIT_CREDIT && slot_last) || access_addr == access_addr_before);
+    end
+  end
+
 endmodule

@@ -503,9 +503,21 @@ module sch_matcher
   // Match outputs, valid in cycle 0 only
   // ----------------------------------------------------------------------------
 
+  // The input side's valid is a register of its own, set with the match at
+  // the slot's last edge and cleared at the next one, so the groups' inputs
+  // start at a register and not behind slot_first's fan-out.
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n) begin
+        match_valid[p] <= 1'b0;
+      end else begin
+        match_valid[p] <= slot_end[p] & (busy_in[p] | swept_in[p]);
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      match_valid[p]              = last_in_valid[p] & slot_first;
       match_output[4*p +: 4]      = last_in_output[p];
       xbar_match_valid[p]         = last_out_valid[p] & slot_first;
       xbar_match_input[4*p +: 4]  = last_out_input[p];
@@ -527,6 +539,7 @@ module sch_matcher
         assert (!swept_in[p] || swept_row[p] == (PORTS'(1) << swept_output[p]));
         assert (!swept_in[p] || (swept_out[swept_output[p]] && swept_input[swept_output[p]] == 4'(p)));
         assert (last_pair[p] == ({PORTS{last_in_valid[p]}} & (PORTS'(1) << last_in_output[p])));
+        assert (match_valid[p] == (last_in_valid[p] & slot_first));
         assert (!last_in_valid[p]
                 || (last_out_valid[last_in_output[p]] && last_out_input[last_in_output[p]] == 4'(p)));
         assert (!last_out_valid[p]

@@ -93,15 +93,16 @@ module sch_reg_port (
   // ----------------------------------------------------------------------------
 
   // States as {request_taken, request_open}: idle 00, open 11, acknowledged
-  // 10. request_open falls in the edge that acknowledges, so a core reset after
-  // reg_ack never sees the request again, while an open request is made once
-  // after the reset. core_ready falls asynchronously, so each step that reads
-  // it changes one state bit only, and the read data is taken on done_seen
-  // alone.
-  //
-  // A core reset also ends an acknowledged access, because reg_ack falls with
-  // it and the host may raise its next request before any reg_clk edge has
-  // seen reg_req low. A request still high after that is a new access.
+  // 10. request_open falls in the edge that acknowledges, so the core never
+  // sees that request again, while an open request is made once after a
+  // core reset. The acknowledged state ends only at an edge that samples
+  // reg_req low, so a request still held across a core reset stays the
+  // access that was answered: reg_ack is 0 while the core is in reset and
+  // 1 again once core_ready rises, until the host lowers reg_req. In idle a
+  // request is therefore always one that rose after reg_req was seen low,
+  // and it is taken once the done level of the last access has fallen.
+  // core_ready falls asynchronously, so the only step that reads it changes
+  // one state bit, and the read data is taken on done_seen alone.
   assign acknowledged = request_taken & ~request_open;
 
   always_ff @(posedge reg_clk) begin
@@ -130,7 +131,7 @@ module sch_reg_port (
         if (core_done) begin
           request_open <= 1'b0;
         end
-      end else if (!core_ready || (!reg_req && !done_seen)) begin
+      end else if (!reg_req) begin
         request_taken <= 1'b0;
       end
     end
