@@ -318,8 +318,9 @@ following table.
      - ``core_clk``, in the top and in each group
      - every ``ing_*_ready`` falls with the assertion, ``ing_deq_valid`` and
        ``xbar_valid`` are 0 from the first ``core_clk`` edge in the reset
-       until the first match, ``reg_ack`` is 0 until the reset ends, and
-       ``CTRL`` returns to its reset values
+       until the first match, ``reg_ack`` is 0 until the second ``reg_clk``
+       edge after the top's synchronized release, and ``CTRL`` returns to its
+       reset values
    * - register
      - ``reg_rst_n``
      - ``reg_clk``

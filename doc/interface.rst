@@ -329,6 +329,14 @@ Step  Action
 5     the host may raise ``reg_req`` again
 ====  ==========================================================
 
+The port samples ``reg_req`` at rising edges of ``reg_clk``, and ``reg_req``
+must be low at at least one of them between two accesses. An acknowledged
+access ends only at an edge that samples ``reg_req`` low, and the next access
+is taken only from a ``reg_req`` that rose after that edge. A low pulse that
+spans no rising edge is not seen. A host timed on ``reg_clk`` changes
+``reg_req`` at most once per cycle, within the port budget of 4 ns
+(*Guadalope-SCH Specification*, section 15), and so meets this rule.
+
 The request crosses to ``core_clk`` through a two-stage synchronizer, the
 access is made on ``core_clk``, and its completion crosses back through a
 two-stage synchronizer. Read data is captured on ``reg_clk`` when the
@@ -338,16 +346,19 @@ within the slot, so the host waits for ``reg_ack``. The host's signals must
 stay stable from step 1 until ``reg_ack`` rises.
 
 With both clocks at their rated periods, no reset and no memory test running,
-the latency stays within the bounds of the following table, counted in
-``reg_clk`` cycles from the host's edge.
+the latency stays within the bounds of the following table. The host's edge
+is the rising edge of ``reg_clk`` from which the host drives ``reg_req``.
 
-===========================================  ============================
-Step                                         Largest latency
-===========================================  ============================
-``reg_req`` rising to ``reg_ack`` rising     under 4 cycles, under 5 for
-                                             ``CREDIT`` and ``RATE``
-``reg_req`` falling to ``reg_ack`` falling   under 3 cycles
-===========================================  ============================
+===========================================  ===============================================
+Step                                         Bound
+===========================================  ===============================================
+``reg_req`` rising to ``reg_ack`` rising     ``reg_ack`` is 1 after the fourth rising edge
+                                             of ``reg_clk`` that follows the host's edge at
+                                             the latest, the fifth for ``CREDIT`` and
+                                             ``RATE``
+``reg_req`` falling to ``reg_ack`` falling   ``reg_ack`` is 0 after the first rising edge of
+                                             ``reg_clk`` that follows the host's edge
+===========================================  ===============================================
 
 5. Registers
 ============
@@ -573,11 +584,15 @@ first cycle after a reset is the cycle after that edge.
        registers, so a ``CTRL`` read returns 0b110 and a ``CTRL`` or
        ``FRAME`` write replaces the reset value before ``reg_ack`` rises.
    * - core reset after ``reg_ack``
-     - The access is complete and is not made again. The reset ends it, and
-       a ``reg_req`` still high at a ``reg_clk`` edge after the assertion is
-       taken as a new access, as after a register reset. A host that lowers
-       ``reg_req`` at the first ``reg_clk`` edge at which it sees ``reg_ack``
-       never has an access made twice.
+     - The access is complete and is never made again, however late the
+       host lowers ``reg_req`` and even if the host has not yet sampled
+       ``reg_ack``. ``reg_ack`` falls with the assertion of ``core_rst_n``.
+       While the host still holds ``reg_req``, ``reg_ack`` is 1 again from
+       the second ``reg_clk`` edge after the core's synchronized reset
+       releases until the first edge that samples ``reg_req`` low, with the
+       read data and error of the completed access. Once an edge has sampled
+       ``reg_req`` low, ``reg_ack`` stays 0 for that access, and a request
+       raised after that edge is a new access.
    * - hi group reset during an open access
      - The access is not affected.
    * - transfer in the cycle of a core reset

@@ -314,7 +314,8 @@ listed in the following table.
      - 8
      - in
      - local input matched in the slot that has just ended, valid in cycle 0
-       only, driven from the matcher's match register without a port register
+       only, driven from a matcher register that is loaded at E7 and cleared
+       at E0, without a port register
    * - ``top_match_output``
      - 32
      - in
@@ -358,14 +359,13 @@ listed in the following table.
      - failing macros: bits 0 and 1 head, bits 2 to 5 count
 
 Every group port is registered inside the group, except ``top_match_valid``
-and ``top_match_output``. These two drive the address of the first head read
-straight from the matcher's match register, because the six-cycle budget of
-section 4.6 leaves no cycle for a port register. Their budgets are what the
-top's matcher logic delivers, counted from the mean clock arrival at the
-group's registers: at most 480 ps on ``top_match_output`` and 725 ps on
-``top_match_valid`` (457 and 702 ps in run 11's flat timing at SS), and at
-least 100 ps, the match register's clock-to-output and one gate at FF. On
-every other crossing the top and the group each get half a period.
+and ``top_match_output``. These two drive the first head read straight from
+matcher registers, because the six-cycle budget of section 4.6 leaves no
+cycle for a port register. Their budgets count from the mean clock arrival
+at the group's registers. They are at most 480 ps on ``top_match_output``,
+which is what the top's matcher logic delivers (457 ps in run 11's flat
+timing at SS), at most 725 ps on ``top_match_valid``, and at least 100 ps on
+both. On every other crossing the top and the group each get half a period.
 
 3.4 Connection of the two groups
 --------------------------------
@@ -909,10 +909,11 @@ Each reset can act alone. Its effect is given in the following table.
        groups, pointers, match, crossbar port, buckets, slot timer, frame
        position, BIST engines, ``CTRL`` (to ``hi_enable`` 0, ``hi_clamp`` 1,
        ``hi_reset`` 1), ``FRAME``, and the register port's core-ready flag on
-       ``reg_clk``, which holds ``reg_ack`` at 0 and ends an acknowledged
-       access
-     - an open register request and its command, the last read result,
-       contents of every macro (rates included)
+       ``reg_clk``, which holds ``reg_ack`` at 0 until two ``reg_clk`` edges
+       after the release
+     - the register port's handshake with its command and last read result,
+       and the contents of every macro (rates included). An open request is
+       made once after the reset, and an acknowledged one is not made again.
    * - register
      - the register port's handshake, aborting the open request
      - all scheduling state and every core-clock register
