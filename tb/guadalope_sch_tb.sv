@@ -816,6 +816,27 @@ module guadalope_sch_tb;
     if (!reg_rst_n && reg_ack === 1'b1 && $realtime > 30.0)
       fail("reg_ack high in register-port reset");
 
+  // Port signals as the rising edges of reg_clk sample them
+  logic request_at_edge     = 1'b0;
+  bit   request_low_sampled = 1'b1;
+  logic ack_at_edge         = 1'b0;
+
+  always @(posedge reg_clk) begin
+    request_at_edge = reg_req;
+    if (reg_req === 1'b0)
+      request_low_sampled = 1'b1;
+    ack_at_edge <= reg_ack;
+  end
+
+  always @(posedge reg_req)
+    request_low_sampled = 1'b0;
+
+  // No reg_ack without a request. reg_ack rises only at a rising edge of
+  // reg_clk, and the host never changes reg_req at one.
+  always @(posedge reg_ack)
+    if (request_at_edge !== 1'b1 && $realtime > 30.0)
+      fail($sformatf("reg_ack rose at %0.3f ns at a reg_clk edge that sampled reg_req low", $realtime));
+
   // The core synchroniser releases at the second rising edge of core_clk that
   // samples core_rst_n high.
   int      core_high_edges = 0;
@@ -863,11 +884,25 @@ module guadalope_sch_tb;
                        $realtime, reg_edges_released));
     end
 
+  // A request is raised only after a rising edge of reg_clk has sampled
+  // reg_req low, because the port sees no shorter low pulse.
+  task automatic wait_request_low();
+    while (!request_low_sampled)
+      @(negedge reg_clk);
+  endtask
+
+  // Drive point of a host timed on reg_clk
+  task automatic host_step();
+    @(posedge reg_clk);
+    #1.5;
+  endtask
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     int guard = 0;
     int held  = 0;
     @(negedge reg_clk);
+    wait_request_low();
     reg_write        = write;
     reg_addr         = address;
     reg_wdata        = data;
@@ -1829,6 +1864,7 @@ module guadalope_sch_tb;
 
     // Reset with a request open, which stays offered through it
     @(negedge reg_clk);
+    wait_request_low();
     reg_write = 1'b0;
     reg_addr  = ADDR_ID;
     reg_req   = 1'b1;
@@ -1852,6 +1888,7 @@ module guadalope_sch_tb;
 
     // Request first offered in the reset cycle
     @(negedge reg_clk);
+    wait_request_low();
     reg_rst_n = 1'b0;
     reg_addr  = ADDR_CTRL;
     reg_req   = 1'b1;
@@ -2189,6 +2226,7 @@ module guadalope_sch_tb;
   task automatic write_then_core_reset(input logic [11:0] address, input logic [31:0] data, input real delay_ns);
     int guard = 0;
     @(negedge reg_clk);
+    wait_request_low();
     reg_write = 1'b1;
     reg_addr  = address;
     reg_wdata = data;
@@ -2376,6 +2414,7 @@ module guadalope_sch_tb;
                                    access, delay_ns, REQUEST_PHASES_PS[p]);
           if (kind == 0)
             reg_write_checked(ADDR_CTRL, CTRL_ENABLE);
+          wait_request_low();
           align_reg_clk(REQUEST_PHASES_PS[p]);
           if (kind == 0)
             access_with_core_reset(1'b0, ADDR_CTRL, 32'h0, delay_ns, reset_first, read_data, ack_ns);
@@ -2412,6 +2451,132 @@ module guadalope_sch_tb;
                  access, REQUEST_PHASES_PS[p], tries, reset_open, ack_min, ack_max, failed);
       end
     reset_ack_watch = 1'b0;
+  endtask
+
+  // Write from a host timed on reg_clk. reg_ack rises after edge A and the
+  // host sees it at edge A+1, then holds every input through edge
+  // A+last_held and lowers reg_req 1.5 ns later. A reset_ns of 0 or more
+  // lowers core_rst_n that long after edge A+1, for two core cycles. The task
+  // starts and returns at drive points, the latter after the first edge that
+  // shows reg_ack low.
+  task automatic host_write(input logic [11:0] address, input logic [31:0] data,
+                            input int last_held, input real reset_ns);
+    int guard = 0;
+    while (!request_low_sampled)
+      host_step();
+    reg_write = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    do begin
+      @(posedge reg_clk);
+      #0.001;
+      guard++;
+    end while (ack_at_edge !== 1'b1 && guard < 400);
+    if (ack_at_edge !== 1'b1 || reg_error !== 1'b0)
+      fail($sformatf("write of %h to %h: ack %b error %b", data, address, ack_at_edge, reg_error));
+    else
+      model_write(address, data);
+
+    // Held past the acknowledgment. Once the core is out of reset again,
+    // reg_ack is back with the result of the completed write.
+    fork
+      if (reset_ns >= 0.0) begin
+        #(reset_ns - 0.001);
+        core_reset_hold = 2;
+        core_rst_n      = 1'b0;
+      end
+      begin
+        #(1.5 - 0.001);
+        for (int held = 1; held < last_held; held++) begin
+          host_step();
+          if (core_rst_n === 1'b1 && core_high_edges >= 2 && reg_edges_released >= 2
+              && (reg_ack !== 1'b1 || reg_rdata !== 32'h0 || reg_error !== 1'b0))
+            fail($sformatf("write to %h held to edge A+%0d: ack %b data %h error %b after the core reset",
+                           address, held + 1, reg_ack, reg_rdata, reg_error));
+        end
+        reg_req = 1'b0;
+      end
+    join
+
+    guard = 0;
+    do begin
+      host_step();
+      guard++;
+    end while (ack_at_edge !== 1'b0 && guard < 400);
+    if (ack_at_edge !== 1'b0)
+      fail($sformatf("reg_ack stuck high after the write to %h", address));
+  endtask
+
+  // A CTRL write of its present value, held past its acknowledgment across a
+  // core reset, is never made again. The host holds reg_req through edge A+2
+  // to A+8 in turn, and the reset falls at five points of the cycle after A+1.
+  localparam real HELD_RESET_NS [5] = '{0.3, 2.4, 4.5, 6.6, 8.7};
+
+  task automatic run_reg_held_after_ack();
+    int failed = 0;
+    int tries  = 0;
+    reset_ack_watch = 1'b1;
+    for (int last_held = 2; last_held <= 8; last_held++)
+      foreach (HELD_RESET_NS[n]) begin
+        int errors_before;
+        power_up_high();
+        errors_before = errors;
+        fail_context  = $sformatf(" (CTRL write held to edge A+%0d, core reset %0.1f ns after edge A+1)",
+                                  last_held, HELD_RESET_NS[n]);
+        host_step();
+        fork
+          host_write(ADDR_CTRL, CTRL_ENABLE, last_held, HELD_RESET_NS[n]);
+          begin
+            wait (in_reset);
+            idle_ready_check = 1'b1;
+          end
+        join
+        repeat (24)
+          @(posedge reg_clk);
+        reg_read_expect(ADDR_CTRL, CTRL_RESET | CTRL_CLAMP);
+        wait_phase();
+        idle_ready_check = 1'b0;
+        tries++;
+        if (errors > errors_before)
+          failed++;
+      end
+    fail_context    = "";
+    reset_ack_watch = 1'b0;
+    $display("request held across a core reset after reg_ack: %0d tries, %0d failed", tries, failed);
+  endtask
+
+  // The next access after a CTRL write held through edge A+3 across a core
+  // reset is raised as soon as the host sees reg_ack low, and is made.
+  task automatic run_reg_next_after_held_ack();
+    int failed = 0;
+    reset_ack_watch = 1'b1;
+    foreach (HELD_RESET_NS[n]) begin
+      int errors_before;
+      power_up_high();
+      errors_before = errors;
+      fail_context  = $sformatf(" (FRAME write after a CTRL write held to edge A+3, core reset %0.1f ns after edge A+1)",
+                                HELD_RESET_NS[n]);
+      host_step();
+      fork
+        host_write(ADDR_CTRL, CTRL_ENABLE, 3, HELD_RESET_NS[n]);
+        begin
+          wait (in_reset);
+          idle_ready_check = 1'b1;
+        end
+      join
+      host_write(ADDR_FRAME, 32'd20, 1, -1.0);
+      reg_read_expect(ADDR_FRAME, 20);
+      reg_read_expect(ADDR_CTRL, CTRL_RESET | CTRL_CLAMP);
+      wait_phase();
+      idle_ready_check = 1'b0;
+      if (errors > errors_before)
+        failed++;
+    end
+    fail_context    = "";
+    reset_ack_watch = 1'b0;
+    $display("next access after a request held across a core reset: %0d tries, %0d failed",
+             $size(HELD_RESET_NS), failed);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2518,6 +2683,8 @@ module guadalope_sch_tb;
         "fullload":                  run_fullload();
         "reg_core_reset_after_ack":  run_reg_core_reset_after_ack();
         "reg_core_reset_before_ack": run_reg_core_reset_before_ack();
+        "reg_held_after_ack":        run_reg_held_after_ack();
+        "reg_next_after_held_ack":   run_reg_next_after_held_ack();
         default:                     fail($sformatf("unknown run %s", test_name));
       endcase
       $display("%s done at slot %0d, %0d errors", test_name, abs_slot, errors);
