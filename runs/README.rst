@@ -93,6 +93,8 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 38   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
 38   guadalope_sch    global route    -8.3      -159.8     +6.0   0         \-      \-
 38a  guadalope_sch    ECO             -4.15     -33.5      +9.83  \-        0       \-
+39   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
+39   guadalope_sch    sign-off        -25.23    -3,559     +12.0  0         0       4,227 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -198,6 +200,11 @@ detailed routing on the group's global-route views (its row is the flow's
 timing at global routing). Run 38a takes that routed top through the ECO
 rounds on the same views in a folder of its own; its row is the setup
 round's own timing and an estimate.
+Run 39 (``runs/29-held-request-credit-select.rst``) lays out the top on the
+held-request register port and the registered selects, from synthesis on
+run 38's final group views. Both rows are sign-off runs, the group's on
+run 38's unchanged layout. The top's area is the cell area that its
+sign-off reports.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
