@@ -59,25 +59,28 @@ module sch_credit_meter
   // Shared level read
   // ----------------------------------------------------------------------------
 
-  // Refill owns the read in cycles 1 to 5, register reads take it in cycle 7.
-  // The select is registered alongside fill_valid: the refill's bucket when
-  // fill_valid is 1, else the register port's address of the cycle before,
-  // which the register block holds unchanged for at least a cycle before
-  // it reads the level (an invariant in sch_csr).
+  // Each refilled bucket is read a cycle ahead of its update, in the cycle of
+  // refill_valid, and held in fill_level. No bucket is written at the edge
+  // between the read and the update: refills of one slot go to five different
+  // buckets, and consumption lands only at E6. Register reads take the read in
+  // cycle 7 with a select registered in cycle 6, which the register block
+  // holds unchanged for at least a cycle before it reads the level (an
+  // invariant in sch_csr).
+  logic [3:0]             read_select_output;
+  logic [2:0]             read_select_class;
   logic [3:0]             select_output;
   logic [2:0]             select_class;
   logic [CREDIT_BITS-1:0] level;
+  logic [CREDIT_BITS-1:0] fill_level;
   logic [CREDIT_BITS-1:0] refilled;
 
   always_ff @(posedge core_clk) begin
-    if (rst_n && refill_valid) begin
-      select_output <= refill_output;
-      select_class  <= refill_class;
-    end else begin
-      select_output <= read_output;
-      select_class  <= read_class;
-    end
+    read_select_output <= read_output;
+    read_select_class  <= read_class;
   end
+
+  assign select_output = refill_valid ? refill_output : read_select_output;
+  assign select_class  = refill_valid ? refill_class  : read_select_class;
 
   always_comb begin
     level = '0;
@@ -90,10 +93,14 @@ module sch_credit_meter
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    fill_level <= level;
+  end
+
   assign read_level = level;
-  assign refilled   = (fill_room[CREDIT_BITS] || level > fill_room[CREDIT_BITS-1:0])
+  assign refilled   = (fill_room[CREDIT_BITS] || fill_level > fill_room[CREDIT_BITS-1:0])
                     ? fill_burst
-                    : level + fill_rate;
+                    : fill_level + fill_rate;
 
   // ----------------------------------------------------------------------------
   // Choices by credit, collected per input
@@ -192,7 +199,7 @@ module sch_credit_meter
     if (rst_n) begin
       assert (!(fill_valid && (cycle == 3'd0 || cycle >= 3'd6)));
       assert (!(fill_valid && fill_class >= 3'(CREDIT_CLASSES)));
-      assert (!fill_valid || (select_output == fill_output && select_class == fill_class));
+      assert (!fill_valid || fill_level == bucket[fill_output][fill_class]);
       for (int i = 0; i < PORTS; i++) begin
         assert (!(choice_valid[i] && choice_credit[i] && choice_class[3*i +: 3] >= 3'(CREDIT_CLASSES)));
       end
