@@ -107,24 +107,37 @@ module sch_credit_meter
   // ----------------------------------------------------------------------------
 
   logic [PORTS-1:0] taken;
-  logic [2:0]       taken_class [PORTS];
+  logic [2:0]       taken_class      [PORTS];
+  logic [PORTS-1:0] taken_next;
+  logic [2:0]       taken_class_next [PORTS];
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       if (!rst_n || cycle == 3'd6) begin
-        taken[i]       <= 1'b0;
-        taken_class[i] <= '0;
+        taken_next[i]       = 1'b0;
+        taken_class_next[i] = '0;
       end else if (choice_valid[i]) begin
-        taken[i]       <= choice_credit[i];
-        taken_class[i] <= choice_class[3*i +: 3];
+        taken_next[i]       = choice_credit[i];
+        taken_class_next[i] = choice_class[3*i +: 3];
+      end else begin
+        taken_next[i]       = taken[i];
+        taken_class_next[i] = taken_class[i];
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    taken       <= taken_next;
+    taken_class <= taken_class_next;
   end
 
   // ----------------------------------------------------------------------------
   // Consumption, one class per output at the end of cycle 6
   // ----------------------------------------------------------------------------
 
+  // The consumed class of each output is decoded a cycle early, from the
+  // served input and the choices as they will stand in cycle 6, so the update
+  // at E6 starts from a register. The served inputs are held from E0.
   logic                       consume_edge;
   logic [CREDIT_CLASSES-1:0]  consume     [PORTS];
   logic [CREDIT_BITS-1:0]     spent       [PORTS];
@@ -132,13 +145,19 @@ module sch_credit_meter
 
   assign consume_edge = (cycle == 3'd6);
 
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < PORTS; j++) begin
+      for (int k = 0; k < CREDIT_CLASSES; k++) begin
+        consume[j][k] <= served_valid[j] && taken_next[served_input[4*j +: 4]]
+                      && taken_class_next[served_input[4*j +: 4]] == 3'(k);
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < PORTS; j++) begin
-      logic [3:0] source;
-      source   = served_input[4*j +: 4];
       spent[j] = '0;
       for (int k = 0; k < CREDIT_CLASSES; k++) begin
-        consume[j][k] = served_valid[j] && taken[source] && taken_class[source] == 3'(k);
         if (consume[j][k]) begin
           spent[j] = bucket[j][k];
         end
@@ -200,6 +219,12 @@ module sch_credit_meter
       assert (!(fill_valid && (cycle == 3'd0 || cycle >= 3'd6)));
       assert (!(fill_valid && fill_class >= 3'(CREDIT_CLASSES)));
       assert (!fill_valid || fill_level == bucket[fill_output][fill_class]);
+      for (int j = 0; j < PORTS; j++) begin
+        for (int k = 0; k < CREDIT_CLASSES; k++) begin
+          assert (!consume_edge || consume[j][k] == (served_valid[j] && taken[served_input[4*j +: 4]]
+                                                     && taken_class[served_input[4*j +: 4]] == 3'(k)));
+        end
+      end
       for (int i = 0; i < PORTS; i++) begin
         assert (!(choice_valid[i] && choice_credit[i] && choice_class[3*i +: 3] >= 3'(CREDIT_CLASSES)));
       end
