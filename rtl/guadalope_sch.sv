@@ -328,9 +328,6 @@ module guadalope_sch
   // Credit meters and rate table
   // ----------------------------------------------------------------------------
 
-  logic                   refill_read_valid;
-  logic [3:0]             refill_read_output;
-  logic [2:0]             refill_read_class;
   logic                   refill_valid;
   logic [3:0]             refill_word_output;
   logic [2:0]             refill_class;
@@ -341,28 +338,25 @@ module guadalope_sch
   logic [CREDIT_BITS-1:0] credit_level;
 
   sch_credit_meter u_credit_meter (
-    .core_clk           (core_clk),
-    .rst_n              (core_rst),
-    .test_mode          (test_mode),
-    .slot_last          (slot_last),
-    .cycle              (cycle),
-    .refill_read_valid  (refill_read_valid),
-    .refill_read_output (refill_read_output),
-    .refill_read_class  (refill_read_class),
-    .refill_valid       (refill_valid),
-    .refill_output      (refill_word_output),
-    .refill_class       (refill_class),
-    .refill_rate        (refill_rate),
-    .refill_burst       (refill_burst),
-    .served_valid       (xbar_valid),
-    .served_input       (xbar_input),
-    .choice_valid       ({hi_choice_valid, lo_choice_valid}),
-    .choice_class       ({hi_choice_class, lo_choice_class}),
-    .choice_credit      ({hi_choice_credit, lo_choice_credit}),
-    .read_output        (credit_output),
-    .read_class         (credit_class),
-    .read_level         (credit_level),
-    .credit_ok          (credit_ok)
+    .core_clk      (core_clk),
+    .rst_n         (core_rst),
+    .test_mode     (test_mode),
+    .slot_last     (slot_last),
+    .cycle         (cycle),
+    .refill_valid  (refill_valid),
+    .refill_output (refill_word_output),
+    .refill_class  (refill_class),
+    .refill_rate   (refill_rate),
+    .refill_burst  (refill_burst),
+    .served_valid  (xbar_valid),
+    .served_input  (xbar_input),
+    .choice_valid  ({hi_choice_valid, lo_choice_valid}),
+    .choice_class  ({hi_choice_class, lo_choice_class}),
+    .choice_credit ({hi_choice_credit, lo_choice_credit}),
+    .read_output   (credit_output),
+    .read_class    (credit_class),
+    .read_level    (credit_level),
+    .credit_ok     (credit_ok)
   );
 
   logic        rate_start;
@@ -392,9 +386,6 @@ module guadalope_sch
     .access_wdata       (rate_wdata),
     .access_done        (rate_done),
     .access_rdata       (rate_rdata),
-    .refill_read_valid  (refill_read_valid),
-    .refill_read_output (refill_read_output),
-    .refill_read_class  (refill_read_class),
     .refill_valid       (refill_valid),
     .refill_word_output (refill_word_output),
     .refill_class       (refill_class),

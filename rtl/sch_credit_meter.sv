@@ -10,9 +10,6 @@ module sch_credit_meter
   input  logic                              test_mode,
   input  logic                              slot_last,
   input  logic [2:0]                        cycle,
-  input  logic                              refill_read_valid,
-  input  logic [3:0]                        refill_read_output,
-  input  logic [2:0]                        refill_read_class,
   input  logic                              refill_valid,
   input  logic [3:0]                        refill_output,
   input  logic [2:0]                        refill_class,
@@ -65,10 +62,12 @@ module sch_credit_meter
   // Each refilled bucket is read a cycle ahead of its update, in the cycle of
   // refill_valid, and held in fill_level. No bucket is written at the edge
   // between the read and the update: refills of one slot go to five different
-  // buckets, and consumption lands only at E6. The select is registered from
-  // the rate table's read of the same word, else from the register port's
-  // address, which the register block holds unchanged for at least a cycle
-  // before it reads the level in cycle 7 (an invariant in sch_csr).
+  // buckets, and consumption lands only at E6. Register reads take the read in
+  // cycle 7 with a select registered in cycle 6, which the register block
+  // holds unchanged for at least a cycle before it reads the level (an
+  // invariant in sch_csr).
+  logic [3:0]             read_select_output;
+  logic [2:0]             read_select_class;
   logic [3:0]             select_output;
   logic [2:0]             select_class;
   logic [CREDIT_BITS-1:0] level;
@@ -76,14 +75,12 @@ module sch_credit_meter
   logic [CREDIT_BITS-1:0] refilled;
 
   always_ff @(posedge core_clk) begin
-    if (refill_read_valid) begin
-      select_output <= refill_read_output;
-      select_class  <= refill_read_class;
-    end else begin
-      select_output <= read_output;
-      select_class  <= read_class;
-    end
+    read_select_output <= read_output;
+    read_select_class  <= read_class;
   end
+
+  assign select_output = refill_valid ? refill_output : read_select_output;
+  assign select_class  = refill_valid ? refill_class  : read_select_class;
 
   always_comb begin
     level = '0;
@@ -221,7 +218,6 @@ module sch_credit_meter
     if (rst_n) begin
       assert (!(fill_valid && (cycle == 3'd0 || cycle >= 3'd6)));
       assert (!(fill_valid && fill_class >= 3'(CREDIT_CLASSES)));
-      assert (!refill_valid || (select_output == refill_output && select_class == refill_class));
       assert (!fill_valid || fill_level == bucket[fill_output][fill_class]);
       for (int j = 0; j < PORTS; j++) begin
         for (int k = 0; k < CREDIT_CLASSES; k++) begin

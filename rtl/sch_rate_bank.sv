@@ -18,9 +18,6 @@ module sch_rate_bank
   input  logic [31:0]            access_wdata,
   output logic                   access_done,
   output logic [31:0]            access_rdata,
-  output logic                   refill_read_valid,
-  output logic [3:0]             refill_read_output,
-  output logic [2:0]             refill_read_class,
   output logic                   refill_valid,
   output logic [3:0]             refill_word_output,
   output logic [2:0]             refill_class,
@@ -116,14 +113,8 @@ module sch_rate_bank
   // ----------------------------------------------------------------------------
 
   // The memory test owns the macro, so no refill uses its words meanwhile.
-  // The word's bucket is also given in the cycle of its read, so the meter
-  // can register its level select a cycle ahead.
-  assign refill_read_valid  = refill_read && !test_active;
-  assign refill_read_output = refill_address[6:3];
-  assign refill_read_class  = refill_address[2:0];
-
   always_ff @(posedge core_clk) begin
-    refill_valid       <= refill_read_valid;
+    refill_valid       <= refill_read && !test_active;
     refill_word_output <= refill_address[6:3];
     refill_class       <= refill_address[2:0];
   end
