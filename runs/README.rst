@@ -95,6 +95,9 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 38a  guadalope_sch    ECO             -4.15     -33.5      +9.83  \-        0       \-
 39   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
 39   guadalope_sch    sign-off        -25.23    -3,559     +12.0  0         0       4,227 (top)
+40   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
+40   guadalope_sch    sign-off        +2.28     0.0        +12.1  0         0       4,183 (top)
+41   guadalope_sch    detailed route  -49.56    -925.7     -7.57  0         0       \-
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -205,6 +208,12 @@ held-request register port and the registered selects, from synthesis on
 run 38's final group views. Both rows are sign-off runs, the group's on
 run 38's unchanged layout. The top's area is the cell area that its
 sign-off reports.
+Run 40 (``runs/30-credit-meter-read-ahead.rst``) lays out the top on the
+credit meter's read-ahead refill and registered consumption, in the same
+way as run 39. Both rows are sign-off runs, the group's on run 38's
+unchanged layout. Run 41 builds the top of a commit that was then taken
+back, beside run 40, and its row is the extraction of its routed database
+before the ECO, with hold at FF.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area

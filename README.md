@@ -10,54 +10,48 @@ in ASAP7 at 850 MHz with 13 SRAM macros. Inputs 8 to 15 sit in their own
 hardened block (`u_group_hi`) on a switched rail, so that an eight-port part
 can be sold from the same die.
 
-<img src="runs/guadalope_sch_route.png" alt="Routed top level" width="460">
+<img src="runs/guadalope_sch_route_40.png" alt="Routed top level" width="460">
 
-The picture shows the routed top level of run 20 on M3 to M5, on the
-216.0 x 179.82 um outline: the two copies of `sch_input_group`
-(`u_group_hi` above, `u_group_lo` mirrored below), the band between them
-with the credit meters, the matcher in the east column, the rate table in
-its southeast corner and the empty northeast notch left to the
-configuration and telemetry block. Run 25 has the same placement.
-`runs/guadalope_sch_place.png` shows the same top placed, and
-`runs/sch_input_group_route.png` the routed group.
+The picture shows the routed top level of run 40 on M3 to M5, from its
+final GDS, on the 216.0 x 179.82 um outline: the two copies of
+`sch_input_group` (`u_group_hi` above, `u_group_lo` mirrored below), the
+band between them with the credit meters, the matcher in the east column,
+the rate table in its southeast corner and the empty northeast notch left
+to the configuration and telemetry block. `runs/guadalope_sch_place.png`
+shows the top of run 20 placed, and `runs/sch_input_group_route_38.png`
+the routed group.
 
 ## Status
 
-The design is **not signed off**. The RTL clears an outstanding entry only
-on its own command's acknowledgment, keeps the register handshake through
-a core reset alone and never makes an acknowledged access again, builds a
-maximal match in every slot by sweeping the request matrix's diagonals in
-iterations 2 to 8, registers the matcher's slot-boundary enable as one copy
-per port, and drives `match_valid` and the credit meter's read select from
-registers; `reg_rst_n` is constrained as an asynchronous reset.
+Both levels have SIGNOFF PASS on the current RTL (run 40, commit
+`b92c556`, `runs/30-credit-meter-read-ahead.rst`). The RTL clears an
+outstanding entry only on its own command's acknowledgment, keeps the
+register handshake through a core reset alone and never makes an
+acknowledged access again, builds a maximal match in every slot by
+sweeping the request matrix's diagonals in iterations 2 to 8, registers
+the matcher's slot-boundary enable as one copy per port, and drives
+`match_valid` from a register. The credit meter reads each refilled bucket
+a cycle ahead of its update and registers each output's consumed class
+ahead of E6. `reg_rst_n` is constrained as an asynchronous reset.
 
-- The group has SIGNOFF PASS on its current RTL (runs 37 and 38, commit
-  `74a6ffe`; again in run 39): setup +13.89 ps at SS, hold +2.12 ps at FF
-  (`runs/28-slot-enable-copies.rst`).
-- The top of run 39 (`runs/29-held-request-credit-select.rst`, commit
-  `e84677e`), built on the group's final views, gives SIGNOFF FAIL on
-  setup at SS alone: -25.2 ps on 423 of 7,853 endpoints, every one a
-  refill path from the credit meter's registered read select through the
-  80-way level read and compare into `bucket_level`, whose gated clock
-  arrives 54 ps before the launch. Hold and every other sign-off check
-  pass. The refill's read, compare and write-back in one cycle need an RTL
-  change.
+- The group's layout is that of runs 37 and 38 (commit `74a6ffe`), and
+  its sign-off on commit `b92c556` gives SIGNOFF PASS: setup +13.89 ps at
+  SS, hold +2.12 ps at FF.
+- The top of run 40, built on the group's final views, gives SIGNOFF PASS:
+  setup +2.28 ps at SS, hold +12.07 ps at FF, on 16,704 timed endpoints.
 - Throughput is 16.00 cells per slot in the testbench's `workload`, and
   every queue backlogged gives 16 pairs in 320 of 320 slots (`fullload`).
 
-The project's own checks on run 39: flat timing fails on the same 423
-endpoints (setup -25.2 ps at SS, hold +5.3 ps at FF); the drop check
-(top 1.078% on `VDD_SW` at 1.25 times full load, group 0.306%) and the
-target check (52.1% over the L, SLVT 26.5% of the top's cells, both group
-blocks at 68.7%) pass, as do the scan, clamp, power-up and BIST
-simulations of the final netlists. The hand-off package was not made
-again.
+The project's own checks on run 40 pass: flat timing (setup +2.3 ps at SS,
+hold +5.3 ps at FF), the drop check (top 1.078% on `VDD_SW` at 1.25 times
+full load, group 0.306%), the target check (52.0% over the L, SLVT 25.7%
+of the top's cells, both group blocks at 68.7%), and the scan, clamp,
+power-up and BIST simulations of the final netlists. The sign-off runs and
+own checks were run as separate steps on one build, not as one
+`make signoff`.
 
 Release 1.0 stands, made from the routed databases of runs 23 and 25 on the
-earlier RTL, and release 1.1 has not been made. Runs 33 to 35
-(`runs/26-signoff-liberty-grids.rst`) signed the group off on the earlier
-RTL and left the top failing one clock slew pin, which run 36's tree does
-not show.
+earlier RTL, and release 1.1 has not been made.
 
 ## Targets and results
 
@@ -71,23 +65,23 @@ its typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, runs 37 to 39), top -25.23 ps on 423 endpoints (sign-off and flat timing, run 39, open); earlier RTL: group +8.89 ps (runs 34 and 35), top +3.37 ps (run 34); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 39; 34, 35; 23, 25 | 74a6ffe, e84677e; 70efb74; 056741b, 837893a |
-| Hold at FF | 8 ps uncertainty | current RTL: group +2.12 ps (sign-off, run 37), top +12.03 ps (sign-off, run 39), flat +5.3 ps (run 39); earlier RTL: group +3.47 ps (runs 34 and 35), top +12.00 ps (run 34); release 1.0: group +0.70 ps (run 23), top +11.62 ps (run 25) | 37, 39; 34, 35; 23, 25 | 74a6ffe, e84677e; 70efb74; 056741b, 837893a |
-| Register clock | 10 ns, asynchronous | constrained, `reg_rst_n` as an asynchronous reset; crossings pass at both levels (sign-off, runs 37 and 39) | 37, 39 | 74a6ffe, e84677e |
-| Scan shift | 100 MHz | setup in `shift` at SS +4.94 ns in the group (run 23) and +4.50 ns in the top (run 25), hold at FF +0.70 ps and +11.62 ps (sign-off) | 23, 25 | 3093f9b |
+| Core clock, setup at SS | 1.176 ns (850 MHz) | current RTL: group +13.89 ps (sign-off, runs 37 to 40), top +2.28 ps (sign-off, run 40), flat +2.3 ps (run 40); release 1.0: group +7.62 ps (run 23), top +6.33 ps (run 25) | 37, 40; 23, 25 | 74a6ffe, b92c556; 056741b, 837893a |
+| Hold at FF | 8 ps uncertainty | current RTL: group +2.12 ps (sign-off, runs 37 to 40), top +12.07 ps (sign-off, run 40), flat +5.3 ps (run 40); release 1.0: group +0.70 ps (run 23), top +11.62 ps (run 25) | 37, 40; 23, 25 | 74a6ffe, b92c556; 056741b, 837893a |
+| Register clock | 10 ns, asynchronous | constrained, `reg_rst_n` as an asynchronous reset; crossings pass at both levels (sign-off, run 40) | 40 | b92c556 |
+| Scan shift | 100 MHz | setup in `shift` at SS +1.62 ns in the group and +1.50 ns in the top, hold at FF +2.12 ps and +12.07 ps (sign-off, run 40) | 40 | b92c556 |
 | Port budgets | ingress 590 ps, crossbar 470 ps, register port 4 ns | in the SDC against the mean clock arrival; port skew at SS 23.3 ps in the group (run 23), 12.5 ps in the top (run 25), against 58.8 ps (sign-off) | 23, 25 | 3093f9b |
 | Throughput | 16 cells per slot (217.6 Gb/s per port) | 16.00 cells per slot (`workload`); 16 pairs in 320 of 320 slots with every queue backlogged (`fullload`) | testbench | CI |
 | Outline | L, box about 1.2:1, notch 1/3 x 2/5, at most 39,000 um2 | 216.0 x 179.82 um (1.20:1, 38,841 um2), notch 71.9 x 71.8 um; goal passes (sign-off, run 25) | 25 | 837893a |
-| Utilization | 50% | 52.1% over the L, group blocks 68.7%, band 35.2%, east column 34.9% (target check, routed run 39); release 1.0: 50.2% (run 25) | 39; 25 | e84677e; 837893a |
+| Utilization | 50% | 52.0% over the L, group blocks 68.7%, band 34.1%, east column 35.1% (target check, routed run 40); release 1.0: 50.2% (run 25) | 40; 25 | b92c556; 837893a |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal net above M6 in the group or above M7 in the top; M8 and M9 carry only the top's supplies (target check, routed runs 23 and 25) | 23, 25 | 837893a |
-| SLVT share | at most 35% of cells | 9.1% over both levels, 26.5% of the top's cells, 0.4% of the group's (target check, routed run 39); release 1.0: 9.2% (run 25) | 39; 25 | e84677e; 837893a |
-| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off at the macros' Liberty power: group 0.297% (run 37), top 1.673% `VDD_SW` (run 39); own check at the specification's power and 1.25 times full load: top 1.078%, group 0.306% (run 39); earlier RTL: top 1.653% VDD_SW (run 34) | 37, 39; 34 | 74a6ffe, e84677e; 70efb74 |
-| DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, runs 23 and 25) | 23, 25 | 056741b, 837893a |
-| Size | about 48,000 placed cells (first estimate) | 32,715 cells in the group, 27,793 in the top (target check, routed runs 23 and 25); limits 62,000 and 52,000 | 23, 25 | 837893a |
+| SLVT share | at most 35% of cells | 8.7% over both levels, 25.7% of the top's cells, 0.4% of the group's (target check, routed run 40); release 1.0: 9.2% (run 25) | 40; 25 | b92c556; 837893a |
+| Static drop | 3% at 1.25 x full load (2.0% top, 0.4% group) | sign-off at the macros' Liberty power: group 0.297%, top 1.673% `VDD_SW` (run 40); own check at the specification's power and 1.25 times full load: top 1.078%, group 0.306% (run 40) | 40 | b92c556 |
+| DRC, LVS | no error beyond a stock block's | DRC, LVS, routing and grid pass at both levels (sign-off, run 40) | 40 | b92c556 |
+| Size | about 48,000 placed cells (first estimate) | 32,812 cells in the group, 32,441 in the top (target check, routed run 40); limits 62,000 and 52,000 | 40 | b92c556 |
 | Coverage | 90% of lines and branches | 100% and 100% in both configurations | CI | 980801b |
-| Mutants | 85% of 30, 70% of 20 in control logic | group 90% and 90% (27 and 18), top passes (sign-off, runs 23 and 25); top 93.3% and 95% (28 and 19) on the current RTL (function checks) | 23, 25; 39 | 056741b, 837893a; ac36bc3 |
-| Gate simulation | every run on both netlists | group 24 of 24 (run 23), top 24 of 24 (run 25) | 23, 25 | 056741b, 837893a |
-| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the final netlists of runs 23 and 25 | 23, 25 | 837893a |
+| Mutants | 85% of 30, 70% of 20 in control logic | group 90% and 90% (27 and 18), top passes (sign-off, runs 23 and 25); top 93.3% and 95% (28 and 19) on the current RTL (sign-off, run 40) | 23, 25; 40 | 056741b, 837893a; b92c556 |
+| Gate simulation | every run on both netlists | group 24 of 24 (run 23), top 24 of 24 (runs 25 and 40) | 23, 25, 40 | 056741b, 837893a, b92c556 |
+| Scan shift, clamp, power-up, BIST on the netlist | pass | all four pass on the final netlists of runs 23 and 25, and of run 40 on the group of run 37 | 23, 25; 40 | 837893a; b92c556 |
 
 ## Building
 
@@ -155,26 +149,25 @@ to a cache folder.
 
 ## Open items
 
-- Top setup at SS: run 39's sign-off misses by 25.2 ps on 423 endpoints,
-  all in the credit meter's buckets. The refill reads a bucket through an
-  80-way mux from the registered select, compares it with the headroom and
-  writes it back in one cycle (a 1,068 ps data path), and each bucket's own
-  clock gate makes its capture clock 54 ps early. The ECO's setup round
-  estimated +5.1 ps and read -25.4 ps once routed, and a second round with
-  a 30 ps margin read -47.3 ps, so the fix is in the RTL (a refill stage
-  that reads the bucket a cycle ahead, or a one-hot select), with a new top
-  layout.
-- No single `make signoff` has finished on the current RTL. Run 39 ran the
-  group's and the top's sign-off and the own checks as separate steps from
-  the same build.
+- Top setup at SS has 2.3 ps of margin on the matcher's loop in run 40
+  (`runs/30-credit-meter-read-ahead.rst`), closed by the placement's SLVT
+  swap and the ECO's setup round. The same matcher RTL placed 158 ps worse
+  in run 40 than in run 39 before the swap, so a new top layout may not
+  meet setup without another round. The register read of a credit level
+  from `refill_valid` has 8.1 ps.
+- No single `make signoff` has finished on the current RTL. Run 40 ran the
+  top's build, both sign-off runs and the own checks as separate steps
+  from the same build.
+- The hand-off package has not been made from run 40's databases, and its
+  `handoff-verdict` and `check-handoff-views` have not been run on them.
 - A host must hold `reg_req` low over at least one rising edge of
   `reg_clk` between two accesses (*Guadalope-SCH Interface*, section 4). A
   low pulse between two edges is not seen, and after a core reset the
   port then takes the new request for the held one and answers it with the
   completed access's data. A host timed on `reg_clk` within the port budget
   always meets the rule.
-- Top mutants: survivors 1, 23 and 105 of the mutant run on commit
-  `ac36bc3` (93.3%, 28 of 30, and 95% in control logic, 19 of 20).
+- Top mutants: survivors 1, 23 and 105 of the top's sign-off on commit
+  `b92c556` (93.3%, 28 of 30, and 95% in control logic, 19 of 20).
   Survivor 105 (the reset value of `grant_upper`) and survivor 23 (the
   reset value of one `last_out_input` entry) cannot be seen at the ports: the
   first is read only in cycle 0 of slot 0 after a core reset, when every
@@ -200,6 +193,6 @@ to a cache folder.
 - The design is about 98,000 placed cells against the specification's first
   estimate of 48,000; `sch_occupancy` is half of each group.
 - The layout pictures under `runs/` show runs 20 and 25, the routed group
-  of run 38 (`runs/sch_input_group_route_38.png`) and the routed top of
-  run 39 (`runs/guadalope_sch_route_39.png`); none was made of runs 36
-  and 37.
+  of run 38 (`runs/sch_input_group_route_38.png`) and the routed tops of
+  runs 39 and 40 (`runs/guadalope_sch_route_39.png`,
+  `runs/guadalope_sch_route_40.png`); none was made of runs 36 and 37.
