@@ -158,8 +158,12 @@ to a cache folder.
 - No single `make signoff` has finished on the current RTL. Run 40 ran the
   top's build, both sign-off runs and the own checks as separate steps
   from the same build.
-- The hand-off package has not been made from run 40's databases, and its
-  `handoff-verdict` and `check-handoff-views` have not been run on them.
+- The hand-off package of run 40 (`make handoff`, manifest in
+  `runs/handoff_manifest_40.txt`) was made, and the top's sign-off on the
+  package's views gives SIGNOFF PASS. `make handoff-verdict` still fails,
+  because the run it compares with wrote `runs/signoff.csv` (`--record`)
+  and so has `record` as not applicable where the package's run has it as
+  passed. `check-handoff-views` had not ended when this was written.
 - A host must hold `reg_req` low over at least one rising edge of
   `reg_clk` between two accesses (*Guadalope-SCH Interface*, section 4). A
   low pulse between two edges is not seen, and after a core reset the
