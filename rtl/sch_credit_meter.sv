@@ -214,11 +214,13 @@ module sch_credit_meter
   end
 
   // Invariants
+  // Test mode holds every bucket gate open, so a bucket can load at the edge
+  // that reads it into fill_level. That read is checked in functional mode.
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       assert (!(fill_valid && (cycle == 3'd0 || cycle >= 3'd6)));
       assert (!(fill_valid && fill_class >= 3'(CREDIT_CLASSES)));
-      assert (!fill_valid || fill_level == bucket[fill_output][fill_class]);
+      assert (test_mode || !fill_valid || fill_level == bucket[fill_output][fill_class]);
       for (int j = 0; j < PORTS; j++) begin
         for (int k = 0; k < CREDIT_CLASSES; k++) begin
           assert (!consume_edge || consume[j][k] == (served_valid[j] && taken[served_input[4*j +: 4]]

@@ -141,8 +141,10 @@ module sch_occupancy
 
     assign target_ge1 = ge1[2*b + write_input[b]][write_output[b]][write_class[b]];
 
-    // A dequeue is only written back for a non-empty queue.
-    dequeue_of_non_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    // A dequeue is only written back for a non-empty queue. Test mode loads
+    // the thermometers at every edge, so this is checked in functional mode
+    // only.
+    dequeue_of_non_empty: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(write_valid[b] && write_dequeue[b] && !target_ge1));
   end
 
