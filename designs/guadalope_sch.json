@@ -46,7 +46,7 @@
       "+test=pending",
       "+test=ack,late_ack_twice",
       "+test=longwait",
-      "+test=core_reset,reg_core_reset_after_ack,reg_next_after_held_ack",
+      "+test=core_reset,test_mode_traffic,reg_core_reset_after_ack,reg_next_after_held_ack",
       "+test=reg_reset,reg_core_reset_before_ack",
       "+test=power",
       "+test=regs,reg_held_after_ack",

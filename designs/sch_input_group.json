@@ -46,7 +46,7 @@
       "+test=pending",
       "+test=ack",
       "+test=longwait",
-      "+test=core_reset",
+      "+test=core_reset,test_mode_traffic",
       "+test=reg_reset",
       "+test=power",
       "+test=regs",

@@ -1454,9 +1454,10 @@ every port, ``shift``      all         chain's clock           4 ns
 
 The SystemVerilog reference model follows section 10. The self-checking top
 testbench ``guadalope_sch_tb`` is to check every dequeue command, crossbar
-index, ready and register read against it. The twelve runs are given in the following
-table, in the order in which sign-off runs them. The status is that of the
-sign-off bench check on the RTL.
+index, ready and register read against it. Its runs are given in the following
+table, in the order in which sign-off runs them. Sign-off allows twelve
+simulations, so test_mode_traffic runs in the one of core_reset. The status
+is that of the sign-off bench check on the RTL.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1503,6 +1504,13 @@ sign-off bench check on the RTL.
    * - core_reset
      - core reset alone in mid-traffic with a register access open, transfers
        offered in the reset cycle and in the first cycle after
+     - passes
+   * - test_mode_traffic
+     - a core reset in which ``test_mode`` rises, 40 slots out of reset in
+       test mode with half load on inputs 0 to 7 and refills that change
+       buckets, only the readies judged there, then a core reset in which
+       ``test_mode`` falls, the power-up sequence and traffic against the
+       model
      - passes
    * - reg_reset
      - register reset alone in mid-traffic with an access open, an access in

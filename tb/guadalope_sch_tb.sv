@@ -161,6 +161,12 @@ module guadalope_sch_tb;
   pin_step_t pin_script [$];
   bit        bypass_check = 1'b0;
 
+  // Test mode out of reset
+  longint    test_cycles   = 0;
+  int        test_notices  = 0;
+  int        test_acks     = 0;
+  int        test_commands = 0;
+
   enqueue_t  enqueue_ring [4][$];
   ack_t      ack_ring     [4][$];
 
@@ -415,6 +421,11 @@ module guadalope_sch_tb;
       return;
     end
 
+    if (test_mode && core_rst_n) begin
+      sample_test_mode();
+      return;
+    end
+
     // Core reset
     if (!core_rst_n) begin
       if (!in_reset) begin
@@ -507,6 +518,75 @@ module guadalope_sch_tb;
     end
 
     bp_last = xbar_bp;
+  endfunction
+
+  // Test mode out of reset. The pin is the core reset, so the cycle in which
+  // it rises is cycle 0 of slot 0, and the bench counts slots from there.
+  // Every output but the readies is free, so the model stays in its reset
+  // state and the channels answer whatever commands name a class.
+  function automatic void sample_test_mode();
+    int slot_number;
+    int cycle;
+    if (in_reset) begin
+      in_reset    = 1'b0;
+      test_cycles = 0;
+      for (int i = 0; i < PORTS; i++)
+        ack_active[i] = 1'b0;
+    end else begin
+      test_cycles++;
+    end
+    slot_number = int'(test_cycles / SLOT_CYCLES);
+    cycle       = int'(test_cycles % SLOT_CYCLES);
+
+    if (cycle == 0)
+      slot_stimulus();
+
+    // Readies
+    if (test_cycles == 0 && (ing_enq_ready[7:0] !== 8'hFF || ing_ack_ready[7:0] !== 8'hFF))
+      fail($sformatf("first cycle out of reset in test mode: enq ready %h ack ready %h",
+                     ing_enq_ready, ing_ack_ready));
+    if (ing_enq_ready[15:8] !== '0 || ing_ack_ready[15:8] !== '0)
+      fail($sformatf("channels 8 to 15 ready in test mode with u_group_hi in reset (enq %h ack %h)",
+                     ing_enq_ready[15:8], ing_ack_ready[15:8]));
+
+    for (int i = 0; i < PORTS; i++) begin
+
+      // Enqueue
+      if (ing_enq_valid[i] && ing_enq_ready[i] === 1'b1) begin
+        if (last_enqueue_slot[i] == slot_number)
+          fail($sformatf("channel %0d accepted two notices in one slot in test mode", i));
+        last_enqueue_slot[i] = slot_number;
+        test_notices++;
+        cells[cell_index(i, enq_output[i], enq_class[i])].push_back(slot_number);
+        void'(notices[i].pop_front());
+        enq_active[i] = 1'b0;
+      end
+
+      // Acknowledgment
+      if (ing_ack_valid[i] && ing_ack_ready[i] === 1'b1) begin
+        int label = int'((test_cycles - (i % 4) + 10) / 8) - 1;
+        if (last_ack_label[i] == label)
+          fail($sformatf("channel %0d had two acknowledgments accepted for one write slot in test mode", i));
+        last_ack_label[i] = label;
+        ack_active[i]     = 1'b0;
+        test_acks++;
+      end
+
+      // Dequeue command, answered with the queue's head if it has one
+      if (ing_deq_valid[i] === 1'b1 && int'(ing_deq_class[3*i +: 3]) < CLASSES) begin
+        ack_plan_t plan;
+        int        j = int'(ing_deq_output[4*i +: 4]);
+        int        c = int'(ing_deq_class[3*i +: 3]);
+        if (cells[cell_index(i, j, c)].size() > 0)
+          void'(cells[cell_index(i, j, c)].pop_front());
+        plan.output_port = j;
+        plan.class_id    = c;
+        plan.due         = cycle_count + ack_latency_min[i]
+                           + random_below(ack_latency_max[i] - ack_latency_min[i] + 1);
+        ack_plans[i].push_back(plan);
+        test_commands++;
+      end
+    end
   endfunction
 
   // Slot phase follows the first step of ing_slot after reset
@@ -1270,15 +1350,16 @@ module guadalope_sch_tb;
   // the first refill, whatever the macro held before.
   function automatic int rate_setting(int j, int c);
     case (test_name)
-      "workload":       return (c == 0) ? 32'h0002_0002 : ((j % 2 == 0) ? 32'h0001_0001 : 32'h0);
-      "random":         return {16'(random_below(3)), 16'd2};
-      "credit":         return (j == 3 && c <= 1) ? 32'h0001_0001 : ((j == 6) ? 32'h0001_0001 : 32'h0);
-      "bist":           return {16'(c % 2), 16'd1};
-      "ack":            return 32'h0;
-      "longwait":       return 32'h0;
-      "pointer":        return 32'h0;
-      "late_ack_twice": return (j == 0 && c == 0) ? 32'h0002_0002 : 32'h0;
-      default:          return (c == 0 || c == 2) ? 32'h0001_0001 : 32'h0;
+      "workload":          return (c == 0) ? 32'h0002_0002 : ((j % 2 == 0) ? 32'h0001_0001 : 32'h0);
+      "random":            return {16'(random_below(3)), 16'd2};
+      "credit":            return (j == 3 && c <= 1) ? 32'h0001_0001 : ((j == 6) ? 32'h0001_0001 : 32'h0);
+      "bist":              return {16'(c % 2), 16'd1};
+      "ack":               return 32'h0;
+      "longwait":          return 32'h0;
+      "pointer":           return 32'h0;
+      "late_ack_twice":    return (j == 0 && c == 0) ? 32'h0002_0002 : 32'h0;
+      "test_mode_traffic": return (c == 0 || c == 2) ? 32'h0005_0005 : 32'h0;
+      default:             return (c == 0 || c == 2) ? 32'h0001_0001 : 32'h0;
     endcase
   endfunction
 
@@ -1852,6 +1933,57 @@ module guadalope_sch_tb;
     traffic_inputs = '1;
     wait_slots(150);
     read_credit(0, 0);
+    drain('1, 200);
+  endtask
+
+  // Scan capture with traffic. test_mode rises and falls only while
+  // core_rst_n is low, and between the two resets the core runs in test mode
+  // with every clock gate open. Refills there change buckets, since EF and
+  // AF2 of every output have rate and burst 5.
+  localparam int TEST_MODE_SLOTS = 40;
+
+  task automatic run_test_mode_traffic();
+    realtime start;
+    bring_up('1);
+    traffic_inputs  = '1;
+    traffic_percent = 50;
+    wait_slots(40);
+
+    // Core reset, test mode raised inside it
+    for (int n = 0; n < 8; n++)
+      push_pin_step(1'b0, n >= 4);
+    while (pin_script.size() > 0)
+      @(posedge core_clk);
+
+    // Test mode out of reset, half load on inputs 0 to 7
+    traffic_inputs = 16'h00FF;
+    for (int i = GROUP_PORTS; i < PORTS; i++)
+      push_notice(i, random_output(), random_class(), 0);
+    test_notices  = 0;
+    test_acks     = 0;
+    test_commands = 0;
+    start         = $realtime;
+    wait_cycles(SLOT_CYCLES * TEST_MODE_SLOTS);
+    $display("test mode from %0.3f ns: %0d notices, %0d commands answered, %0d acknowledgments accepted in %0d slots",
+             start, test_notices, test_commands, test_acks, TEST_MODE_SLOTS);
+    if (test_notices == 0)
+      fail("no notice accepted on inputs 0 to 7 in test mode");
+
+    // Core reset, test mode lowered inside it
+    for (int n = 0; n < 16; n++)
+      push_pin_step(1'b0, n < 8);
+    while (pin_script.size() > 0)
+      @(posedge core_clk);
+    wait_phase();
+
+    // Functional again, inputs 8 to 15 still holding their notices
+    reg_read_expect(ADDR_CTRL, CTRL_RESET | CTRL_CLAMP);
+    read_credit(0, 0);
+    power_up_high();
+    traffic_inputs = '1;
+    wait_slots(100);
+    read_credit(0, 0);
+    read_credit(9, 2);
     drain('1, 200);
   endtask
 
@@ -2675,6 +2807,7 @@ module guadalope_sch_tb;
         "ack":                       run_ack();
         "longwait":                  run_longwait();
         "core_reset":                run_core_reset();
+        "test_mode_traffic":         run_test_mode_traffic();
         "reg_reset":                 run_reg_reset();
         "power":                     run_power();
         "regs":                      run_regs();
