@@ -98,6 +98,8 @@ Run  Level            Stage reached   WNS (ps)  TNS (ps)   Hold   Overflow  DRC 
 40   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
 40   guadalope_sch    sign-off        +2.28     0.0        +12.1  0         0       4,183 (top)
 41   guadalope_sch    detailed route  -49.56    -925.7     -7.57  0         0       \-
+42   sch_input_group  sign-off        +13.89    0.0        +2.12  0         0       4,763
+42   guadalope_sch    sign-off        +2.28     0.0        +12.1  0         0       4,183 (top)
 ===  ===============  ==============  ========  =========  =====  ========  ======  ===========
 
 Runs 08 and 09 time the top on views of the group's global route (estimates).
@@ -214,6 +216,9 @@ way as run 39. Both rows are sign-off runs, the group's on run 38's
 unchanged layout. Run 41 builds the top of a commit that was then taken
 back, beside run 40, and its row is the extraction of its routed database
 before the ECO, with hold at FF.
+Run 42 (``runs/31-test-mode-assertions.rst``) signs off both levels again
+on the commit that judges two assertions in functional mode only. It reads
+the unchanged layouts of runs 38 and 40, and no stage was run.
 Run 08 gives setup and hold after the clock tree, run 09 setup after the
 repair at global routing and hold after the tree. Run 10 is the
 sign-off run of the database of run 07, whose area is the cell and macro area
