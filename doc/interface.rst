@@ -650,8 +650,9 @@ them. They are given in the following table.
 
 The availability bits of a pair stay ordered in functional operation, through
 a reset as well. ``grp_avail3`` is 1 only where ``grp_avail2`` is 1, and
-``grp_avail2`` only where ``grp_avail1`` is 1. The order also holds while
-``test_mode`` is 1, because every value that a threshold register loads is a
-thermometer code. The top's matcher checks this order at every edge, also
-while ``u_group_hi`` alone is in reset with its clamp open. The dequeue
-fields hold between commands, as section 2.2 gives.
+``grp_avail2`` only where ``grp_avail1`` is 1. In the RTL, which has no
+scan chains, the order also holds while ``test_mode`` is 1, because every
+value that a threshold register loads is a thermometer code. An assertion
+of the top's matcher checks the order at every edge, also while
+``u_group_hi`` alone is in reset with its clamp open. The dequeue fields
+hold between commands, as section 2.2 gives.
